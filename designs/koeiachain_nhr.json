@@ -24,6 +24,7 @@
     "rtl/top/nhr_frame_counter.sv",
     "rtl/top/nhr_ingress_queue.sv",
     "rtl/top/nhr_result_port.sv",
+    "rtl/top/nhr_scan_pipe.sv",
     "rtl/top/nhr_thermometer_add.sv",
     "rtl/top/nhr_transport.sv",
     "rtl/top/nhr_write_assembler.sv",

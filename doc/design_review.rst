@@ -6,8 +6,8 @@ The plan was reviewed against the requirements by working concrete cases through
 its budgets and checking its area, pins, clocks and power. Each row gives a fault that a case
 showed, its severity, the fix now in the *Koeiachain-NHR specification* or the *Koeiachain-NHR
 interface* (or the reason for none), and the bench run or layout check that covers it. Rows R1 to
-R10 come from the review, rows S1 to S3 from a second reading of the fixed plan, and rows L1 and L2
-from the layout of the slice. Bench runs are
+R10 come from the review, rows S1 to S3 from a second reading of the fixed plan, rows L1 and L2
+from the layout of the slice, and row L3 from the layout of the top. Bench runs are
 named by their ``test`` plusarg.
 
 .. list-table::
@@ -149,3 +149,14 @@ named by their ``test`` plusarg.
        on their side removed the overflow at global route, but the router reached none of the pins
        across M4 (run slice-10).
      - ``scripts/check_floorplan.py`` (utilization), runs slice-03 and slice-10
+   * - L3
+     - The scan ports keep the functional port budget in ``func`` mode, but the slices of the middle
+       rows have their scan pins about 280 um from the north and south edges. At placement the top
+       missed setup by up to 204 ps from ``u_slice5`` to ``scan_out[28]`` and by about 95 ps into the
+       scan inputs of slices 1 and 5.
+     - medium
+     - Each slice chain is registered at the top at both ends (``nhr_scan_pipe``, 64 plain flops),
+       so a port path ends at a flop by the pin and the way to the slice has a whole cycle
+       (specification, Scan).
+     - placed timing of ``koeiachain_nhr`` in ``func`` mode, scan flush of the routed netlists
+       (``scripts/check_scan_sim.py``)

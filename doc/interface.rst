@@ -91,7 +91,7 @@ Top-level ports
      - ``scan_clk``
      -
      - bits 0 to 7 are the chains of the top, bits 8 + 4\ *s* to 11 + 4\ *s* chains 0 to 3 of
-       slice *s*
+       slice *s*, each behind one scan stage at the top at either end
    * - ``scan_out``
      - out
      - 40

@@ -436,9 +436,16 @@ typical-only views and are estimates.
 Scan
 ====
 
-Every flop is a scan flop, an SDFH cell of the kit. Each slice has 4 chains and the top has 8,
-40 in all, each about 1,600 flops long (first estimate). The chains are stitched by location after
-global placement. In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 by case analysis, and all
+Every flop is a scan flop, an SDFH cell of the kit, except the 64 scan stages of the top. Each slice
+has 4 chains and the top has 8, 40 in all, each about 1,600 flops long (first estimate). The chains
+are stitched by location after global placement.
+
+The scan ports are timed as functional ports in ``func`` mode, with the same budgets as ``ing_*``
+and ``res_*``. The slices of the middle rows stand about 280 um from the north and south edges, and a
+port path to their scan pins cannot meet that budget. Each slice chain is therefore registered at
+the top, at both ends, by the module ``nhr_scan_pipe`` (one per slice, placed by that slice's pins).
+These 64 stages are plain flops clocked by the core clock, so each slice chain is two flops longer
+when shifted from the top's ports than inside the slice. In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 by case analysis, and all
 clock gates pass the clock through their test enable, which is ``scan_en``. In ``func`` mode both
 are 0. Shifting leaves the control state arbitrary, and a reset must follow shift mode before
 functional traffic.

@@ -26,7 +26,7 @@ PERIOD_NS = 10
 
 
 def scan_loads(netlist, net, blocks):
-    # scan inputs, block scan pins and scan outputs reached through buffers and inverters, with the
+    # scan inputs, plain flops, block scan pins and scan outputs reached through buffers and inverters, with the
     # inversions on the way
     found = []
     pending = [(net, 0)]
@@ -46,6 +46,9 @@ def scan_loads(netlist, net, blocks):
             elif netlist.direction(instance, pin) != "INPUT":
                 continue
             elif reader.is_scan_flop(instance.master) and pin == "SI":
+                found.append(("flop", instance, pin, inversions))
+            elif reader.is_flop(instance.master) and not reader.is_scan_flop(instance.master) and pin == "D":
+                # a plain flop on a chain is a scan stage, such as the top's stages at each end of a slice's chain
                 found.append(("flop", instance, pin, inversions))
             elif reader.is_buffer(instance.master) and pin == "A" and "Y" in instance.connections:
                 step = 1 if reader.is_inverter(instance.master) else 0

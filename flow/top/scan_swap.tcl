@@ -5,12 +5,21 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_en [$block findNet scan_en]
 
-# every flop to its scan twin
-# DFFHQN and SDFH both give only QN, so the swap keeps each register's polarity.
+# every flop to its scan twin, but the scan stages of the slices' chains
+# DFFHQN and SDFH both give only QN, so the swap keeps each register's polarity. The stages in gen_scan_pipe are
+# on the slices' chains already, as plain flops, and stay so.
+proc is_scan_stage {name} {
+  string match {gen_scan_pipe*} $name
+}
 set swapped 0
+set stages 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    continue
+  }
+  if {[is_scan_stage [$inst getName]]} {
+    incr stages
     continue
   }
   set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -32,11 +41,19 @@ foreach inst [$block getInsts] {
   }
   incr swapped
 }
-puts "swapped $swapped flops to scan flops"
+puts "swapped $swapped flops to scan flops, kept $stages scan stages"
 
-set plain [llength [get_cells -quiet -filter "ref_name =~ DFF*"]]
+set plain 0
+foreach inst [get_cells -quiet -filter "ref_name =~ DFF*"] {
+  if {![is_scan_stage [get_full_name $inst]]} {
+    incr plain
+  }
+}
 if {$plain > 0} {
   error "$plain flops have no scan twin"
+}
+if {$stages != 64} {
+  error "$stages scan stages, not the 8 slices' 4 chains at both ends"
 }
 
 write_db $::env(OUT_DIR)/2_scan.odb

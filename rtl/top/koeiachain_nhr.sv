@@ -56,6 +56,8 @@ module koeiachain_nhr
   logic [SLICES-1:0][WDATA_W-1:0] slice_wr_data;
   logic [SLICES-1:0] slice_res_valid;
   logic [SLICES-1:0][RES_W-1:0] slice_res_data;
+  logic [SLICES-1:0][SLICE_CHAINS-1:0] slice_scan_in;
+  logic [SLICES-1:0][SLICE_CHAINS-1:0] slice_scan_out;
 
   // clock and reset
   nhr_clock_mux u_clock_mux (
@@ -314,8 +316,8 @@ module koeiachain_nhr
     .wr_data(slice_wr_data[0]),
     .res_valid(slice_res_valid[0]),
     .res_data(slice_res_data[0]),
-    .scan_in(scan_in[TOP_CHAINS+SLICE_CHAINS*0 +: SLICE_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS+SLICE_CHAINS*0 +: SLICE_CHAINS])
+    .scan_in(slice_scan_in[0]),
+    .scan_out(slice_scan_out[0])
   );
 
   nhr_slice u_slice1 (
@@ -331,8 +333,8 @@ module koeiachain_nhr
     .wr_data(slice_wr_data[1]),
     .res_valid(slice_res_valid[1]),
     .res_data(slice_res_data[1]),
-    .scan_in(scan_in[TOP_CHAINS+SLICE_CHAINS*1 +: SLICE_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS+SLICE_CHAINS*1 +: SLICE_CHAINS])
+    .scan_in(slice_scan_in[1]),
+    .scan_out(slice_scan_out[1])
   );
 
   nhr_slice u_slice2 (
@@ -348,8 +350,8 @@ module koeiachain_nhr
     .wr_data(slice_wr_data[2]),
     .res_valid(slice_res_valid[2]),
     .res_data(slice_res_data[2]),
-    .scan_in(scan_in[TOP_CHAINS+SLICE_CHAINS*2 +: SLICE_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS+SLICE_CHAINS*2 +: SLICE_CHAINS])
+    .scan_in(slice_scan_in[2]),
+    .scan_out(slice_scan_out[2])
   );
 
   nhr_slice u_slice3 (
@@ -365,8 +367,8 @@ module koeiachain_nhr
     .wr_data(slice_wr_data[3]),
     .res_valid(slice_res_valid[3]),
     .res_data(slice_res_data[3]),
-    .scan_in(scan_in[TOP_CHAINS+SLICE_CHAINS*3 +: SLICE_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS+SLICE_CHAINS*3 +: SLICE_CHAINS])
+    .scan_in(slice_scan_in[3]),
+    .scan_out(slice_scan_out[3])
   );
 
   nhr_slice u_slice4 (
@@ -382,8 +384,8 @@ module koeiachain_nhr
     .wr_data(slice_wr_data[4]),
     .res_valid(slice_res_valid[4]),
     .res_data(slice_res_data[4]),
-    .scan_in(scan_in[TOP_CHAINS+SLICE_CHAINS*4 +: SLICE_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS+SLICE_CHAINS*4 +: SLICE_CHAINS])
+    .scan_in(slice_scan_in[4]),
+    .scan_out(slice_scan_out[4])
   );
 
   nhr_slice u_slice5 (
@@ -399,8 +401,8 @@ module koeiachain_nhr
     .wr_data(slice_wr_data[5]),
     .res_valid(slice_res_valid[5]),
     .res_data(slice_res_data[5]),
-    .scan_in(scan_in[TOP_CHAINS+SLICE_CHAINS*5 +: SLICE_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS+SLICE_CHAINS*5 +: SLICE_CHAINS])
+    .scan_in(slice_scan_in[5]),
+    .scan_out(slice_scan_out[5])
   );
 
   nhr_slice u_slice6 (
@@ -416,8 +418,8 @@ module koeiachain_nhr
     .wr_data(slice_wr_data[6]),
     .res_valid(slice_res_valid[6]),
     .res_data(slice_res_data[6]),
-    .scan_in(scan_in[TOP_CHAINS+SLICE_CHAINS*6 +: SLICE_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS+SLICE_CHAINS*6 +: SLICE_CHAINS])
+    .scan_in(slice_scan_in[6]),
+    .scan_out(slice_scan_out[6])
   );
 
   nhr_slice u_slice7 (
@@ -433,8 +435,8 @@ module koeiachain_nhr
     .wr_data(slice_wr_data[7]),
     .res_valid(slice_res_valid[7]),
     .res_data(slice_res_data[7]),
-    .scan_in(scan_in[TOP_CHAINS+SLICE_CHAINS*7 +: SLICE_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS+SLICE_CHAINS*7 +: SLICE_CHAINS])
+    .scan_in(slice_scan_in[7]),
+    .scan_out(slice_scan_out[7])
   );
 
   // result port registers on the east strip
@@ -518,6 +520,17 @@ module koeiachain_nhr
     .out_valid(res_valid[7]),
     .out_data(res_data[RES_W*7 +: RES_W])
   );
+
+  // scan stages of the slices' chains, by their pins on the north and south edges
+  for (genvar s = 0; s < SLICES; s++) begin : gen_scan_pipe
+    nhr_scan_pipe u_scan_pipe (
+      .clk(core_clk),
+      .chain_in(scan_in[TOP_CHAINS+SLICE_CHAINS*s +: SLICE_CHAINS]),
+      .to_slice(slice_scan_in[s]),
+      .from_slice(slice_scan_out[s]),
+      .chain_out(scan_out[TOP_CHAINS+SLICE_CHAINS*s +: SLICE_CHAINS])
+    );
+  end
 
   // the top's chains are stitched after placement
   assign scan_out[TOP_CHAINS-1:0] = '0;
