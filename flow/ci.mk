@@ -58,7 +58,7 @@ ce-check:
 
 # the whole sign-off of every level, slice first, and the project's own target scripts
 .PHONY: signoff
-signoff: final-$(SLICE) views-$(SLICE) route-$(TOP)
+signoff: final-$(SLICE) views-$(SLICE) final-$(TOP)
 	signoff run signoff/$(SLICE).toml --out $(BUILD)/signoff/$(SLICE)
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
 	python3 scripts/power_workloads.py

@@ -131,13 +131,13 @@ $(SLICE_FINAL).def $(SLICE_FINAL).v: $(SLICE_FINAL).odb
 # GDS, merged by KLayout from the DEF and the kit's cell layouts; the macros stay abstracts
 SLICE_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(SLICE_BUILD)/gds.stamp: FORCE $(SLICE_FINAL).def flow/slice/gds.py
-	$(call stamp,$@,$(SLICE_FINAL).def flow/slice/gds.py,'$(SLICE_CELL_GDS)')
+$(SLICE_BUILD)/gds.stamp: FORCE $(SLICE_FINAL).def flow/gds.py
+	$(call stamp,$@,$(SLICE_FINAL).def flow/gds.py,'$(SLICE_CELL_GDS)')
 
 $(SLICE_FINAL).gds: $(SLICE_BUILD)/gds.stamp
 	env KIT_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" \
 	  CELL_GDS="$(SLICE_CELL_GDS)" GDS_DEF=$(SLICE_FINAL).def GDS_OUT=$@ \
-	  $(PYTHON_EXE) flow/slice/gds.py > $(SLICE_BUILD)/logs/gds.log 2>&1 || { tail $(SLICE_BUILD)/logs/gds.log; exit 1; }
+	  $(PYTHON_EXE) flow/gds.py > $(SLICE_BUILD)/logs/gds.log 2>&1 || { tail $(SLICE_BUILD)/logs/gds.log; exit 1; }
 
 # hand-off views: LEF, Liberty a corner, netlist, SPEF, SDC, and the GDS of the same layout
 # the views' constraints leave out the driving cell, which a timing model would count into every arc

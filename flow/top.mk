@@ -51,6 +51,7 @@ $(eval $(call top_stage,detail,$(TOP_BUILD)/5_stitched.odb))
 $(eval $(call top_stage,groute,$(TOP_BUILD)/6_placed.odb))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/6_placed.odb))
 $(eval $(call top_stage,route,$(TOP_BUILD)/8_cts.odb,ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)))
+$(eval $(call top_stage,final,$(TOP_BUILD)/9_route.odb))
 
 # $(call top_run,NAME,EXTRA_ENV)
 define top_run
@@ -98,6 +99,27 @@ $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/route.stamp
 	$(call top_run,route,ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 	@grep -h 'DRT-\|^worst slack\|^tns' $(TOP_BUILD)/logs/route.log | tail -5
 
+# final layout: fill, checks, netlist
+TOP_FINAL := $(TOP_BUILD)/final/$(TOP)
+$(TOP_FINAL).odb: $(TOP_BUILD)/final.stamp
+	$(call top_run,final)
+	@grep -h '^worst slack\|^tns\|DRT-9905\|ANT-' $(TOP_BUILD)/logs/final.log | tail -6
+
+$(TOP_FINAL).def $(TOP_FINAL).v: $(TOP_FINAL).odb
+
+# GDS, merged by KLayout from the DEF, the kit's cell layouts and the slice's own GDS
+# the reader looks for relative LEF and layout paths beside the DEF, so all paths are absolute
+TOP_SLICE_GDS ?= $(SLICE_FINAL).gds
+TOP_CELL_GDS = $(SLICE_CELL_GDS) $(TOP_SLICE_GDS)
+
+$(TOP_BUILD)/gds.stamp: FORCE $(TOP_FINAL).def $(TOP_SLICE_GDS) flow/gds.py
+	$(call stamp,$@,$(TOP_FINAL).def $(TOP_SLICE_GDS) flow/gds.py,'$(TOP_CELL_GDS)')
+
+$(TOP_FINAL).gds: $(TOP_BUILD)/gds.stamp
+	env KIT_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(abspath $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TOP_SLICE_LEF))" \
+	  CELL_GDS="$(abspath $(TOP_CELL_GDS))" GDS_DEF=$(TOP_FINAL).def GDS_OUT=$@ \
+	  $(PYTHON_EXE) flow/gds.py > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail $(TOP_BUILD)/logs/gds.log; exit 1; }
+
 # the placed top in the shift mode, outside the main chain
 .PHONY: shift-timing-$(TOP)
 shift-timing-$(TOP): $(TOP_BUILD)/6_placed.odb
@@ -114,14 +136,15 @@ $(TOP_IMAGE): $(TOP_BUILD)/6_placed.def flow/top/image.tcl
 	  || { tail -20 $(TOP_BUILD)/logs/image.log; exit 1; }
 	convert $(TOP_BUILD)/placed_full.png -resize 360x -strip $@
 
-.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) groute-$(TOP) cts-$(TOP) route-$(TOP) image-$(TOP) clean-$(TOP)
+.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) groute-$(TOP) cts-$(TOP) route-$(TOP) final-$(TOP) image-$(TOP) clean-$(TOP)
 synth-$(TOP): $(TOP_NETLIST)
 floorplan-$(TOP): $(TOP_BUILD)/3_pdn.odb
 place-$(TOP): $(TOP_BUILD)/6_placed.odb
 groute-$(TOP): $(TOP_BUILD)/7_groute.odb
 cts-$(TOP): $(TOP_BUILD)/8_cts.odb
 route-$(TOP): $(TOP_BUILD)/9_route.odb
+final-$(TOP): $(TOP_FINAL).gds
 image-$(TOP): $(TOP_IMAGE)
 
 clean-$(TOP):
-	rm -rf $(addprefix $(TOP_BUILD)/,synth logs reports *.stamp *.odb *.def *.png)
+	rm -rf $(addprefix $(TOP_BUILD)/,synth final logs reports *.stamp *.odb *.def *.png)

@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] libs.tcl]
+
+read_db $::env(OUT_DIR)/9_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+
+set final $::env(OUT_DIR)/final
+set reports $::env(OUT_DIR)/reports
+file mkdir $final $reports
+
+# fill: decaps first, then fillers, in the rows of the strips, channels and row gaps
+filler_placement {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+# checks on the routed top: antennas, the router's own rule check, wiring
+check_antennas -report_file $reports/final_antennas.rpt
+detailed_route -check_only -output_drc $reports/final_drc.rpt
+check_wiring
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/final_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/final_hold.rpt
+report_design_area
+
+write_db $final/koeiachain_nhr.odb
+write_def $final/koeiachain_nhr.def
+write_verilog $final/koeiachain_nhr.v
