@@ -312,7 +312,10 @@ def check_keepouts(design, masters, sites, macros, halo_setting, results):
 
 
 def touches(first, second):
-    return (first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3])
+    # coordinates come from DEF units, so edges that meet may differ in the last bits
+    slack = 1e-6
+    return (first[0] <= second[2] + slack and second[0] <= first[2] + slack and first[1] <= second[3] + slack
+            and second[1] <= first[3] + slack)
 
 
 def check_channels(design, masters, macros, results):
@@ -522,6 +525,31 @@ def traced_chains(connectivity, count):
     return chains
 
 
+def scan_stages(connectivity):
+    # plain flops that alone join a top scan port to a slice scan pin, by slice and pin
+    stages = {}
+    for index in range(SLICE_COUNT):
+        name = f"u_slice{index}"
+        for chain in range(4):
+            top_bit = 8 + 4 * index + chain
+            net = connectivity.net_of.get(("PIN", f"scan_in[{top_bit}]"))
+            sinks = connectivity.sinks(net) if net else []
+            if len(sinks) == 1 and sinks[0][1] == "D":
+                stage = sinks[0][0]
+                output = connectivity.net_of.get((stage, "QN"))
+                if output and connectivity.sinks(output) == [(name, f"scan_in[{chain}]")]:
+                    stages[stage] = (name, f"scan_in[{chain}]")
+            net = connectivity.net_of.get((name, f"scan_out[{chain}]"))
+            sinks = connectivity.sinks(net) if net else []
+            if len(sinks) == 1 and sinks[0][1] == "D":
+                stage = sinks[0][0]
+                output = connectivity.net_of.get((stage, "QN"))
+                if output and connectivity.sinks(output) == [("PIN", f"scan_out[{top_bit}]")]:
+                    stages[stage] = (name, f"scan_out[{chain}]")
+    return {stage: where for stage, where in stages.items()
+            if reader.is_flop(connectivity.master(stage).name) and not reader.is_scan_flop(connectivity.master(stage).name)}
+
+
 def check_scan(design, masters, level, results):
     if not design.nets:
         raise reader.ReadError("no NETS section, so the scan chains cannot be traced")
@@ -529,7 +557,12 @@ def check_scan(design, masters, level, results):
     connectivity = Connectivity(design, masters)
 
     flops = [component.name for component in design.components.values() if reader.is_flop(component.master)]
-    plain = [name for name in flops if not reader.is_scan_flop(design.components[name].master)]
+
+    # at the top, each slice chain passes one plain flop by its pins at either end
+    stages = {}
+    if level == "koeiachain_nhr":
+        stages = scan_stages(connectivity)
+    plain = [name for name in flops if not reader.is_scan_flop(design.components[name].master) and name not in stages]
     for name in plain[:5]:
         results.detail(f"not a scan flop: {name} ({design.components[name].master})")
     results.item(bool(flops) and not plain, "scan_flops", f"{len(plain)}_of_{len(flops)}_plain", "0_plain")
@@ -566,7 +599,7 @@ def check_scan(design, masters, level, results):
     for chain in chains.values():
         for name in chain["members"]:
             appearances[name] = appearances.get(name, 0) + 1
-    off = [name for name in flops if appearances.get(name, 0) != 1]
+    off = [name for name in flops if appearances.get(name, 0) != 1 and name not in stages]
     for name in off[:5]:
         results.detail(f"flop {name} is on {appearances.get(name, 0)} chains")
     results.item(bool(flops) and not off, "flops_on_one_chain", f"{len(off)}_of_{len(flops)}_off", "0_off")
@@ -588,15 +621,7 @@ def check_scan(design, masters, level, results):
             if name not in design.components:
                 results.item(False, f"scan_ports.{name}", "missing", "8_of_8")
                 continue
-            joined = 0
-            for chain in range(4):
-                top_bit = 8 + 4 * index + chain
-                net = connectivity.net_of.get(("PIN", f"scan_in[{top_bit}]"))
-                if net and connectivity.sinks(net) == [(name, f"scan_in[{chain}]")]:
-                    joined += 1
-                net = connectivity.net_of.get((name, f"scan_out[{chain}]"))
-                if net and ("PIN", f"scan_out[{top_bit}]") in connectivity.sinks(net):
-                    joined += 1
+            joined = sum(1 for stage in stages.values() if stage[0] == name)
             results.item(joined == 8, f"scan_ports.{name}", f"{joined}_of_8", "8_of_8")
 
 

@@ -497,7 +497,8 @@ def component_box(component, master):
     width, height = master.width, master.height
     if component.orient in ("E", "W", "FE", "FW"):
         width, height = height, width
-    return (component.x, component.y, component.x + width, component.y + height)
+    # sums of microns are rounded to the database grid, so that edges which meet compare equal
+    return (component.x, component.y, round(component.x + width, 6), round(component.y + height, 6))
 
 
 def overlap_area(first, second):

@@ -87,15 +87,34 @@ foreach slice [get_cells u_slice*] {
   set x [expr {round($x / $site_w) * $site_w}]
   set y [expr {round($y / $row_h) * $row_h}]
   place_macro -macro_name $name -location [list $x $y] -orientation R0
-  dict set slice_box $s [list $x $y [expr {$x + $slice_w}] [expr {$y + $slice_h}]]
+  set box [[$block findInst $name] getBBox]
+  dict set slice_box $s [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
 
-# no rows in the row channels and edge strips under column B
+# keep-out ring around each slice: the tap halo across, one row above and below
+# hard placement blockages, which global and detailed placement both keep clear
+set dbu [$block getDbUnitsPerMicron]
+set keepout_x 1.08
+set keepout_y 0.27
+dict for {s box} $slice_box {
+  lassign $box x0 y0 x1 y1
+  foreach {bx0 by0 bx1 by1} [list \
+      [expr {$x0 - $keepout_x}] $y0 $x0 $y1 \
+      $x1 $y0 [expr {$x1 + $keepout_x}] $y1 \
+      [expr {$x0 - $keepout_x}] [expr {$y0 - $keepout_y}] [expr {$x1 + $keepout_x}] $y0 \
+      [expr {$x0 - $keepout_x}] $y1 [expr {$x1 + $keepout_x}] [expr {$y1 + $keepout_y}]] {
+    odb::dbBlockage_create $block [expr {round($bx0 * $dbu)}] [expr {round($by0 * $dbu)}] \
+      [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}]
+  }
+}
+
+# no rows in the row channels and edge strips under column B, nor in its keep-out ring
 # column A's results cross column B there, and a repeater halfway could only stand in these 2 to 8 um rows,
 # which then overflowed at global route; the crossings are driven from the column channel instead.
 set column_b [dict get $slice_box 4]
-set cut_x0 [expr {round([lindex $column_b 0] * 1000)}]
-set cut_x1 [expr {round([lindex $column_b 2] * 1000)}]
+set cut_x0 [expr {round(([lindex $column_b 0] - $keepout_x) * $dbu)}]
+set cut_x1 [expr {round(([lindex $column_b 2] + $keepout_x) * $dbu)}]
 foreach row [$block getRows] {
   set site [$row getSite]
   set step [$site getWidth]
@@ -113,7 +132,6 @@ foreach row [$block getRows] {
 
 # register fences
 # a fence keeps every other cell out, so the transport fences are narrow bands along the slice's west edge
-set dbu [$block getDbUnitsPerMicron]
 set halo 1.08
 set east_x0 [expr {$die_w - $east_strip + $halo}]
 set east_x1 [expr {$die_w - $site_w}]
