@@ -15,7 +15,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 3000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+# every input comes from a register of the top in this mode too, a transport register or a scan stage
+set_input_delay {*}$outside -min 20 $inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 

@@ -37,3 +37,10 @@ slice-14-input-min-delay,2026-12-24,nhr_slice,detailed route,-82.5,-2610.3,-3.4,
 slice-signoff-02,2026-12-24,nhr_slice,sign-off (whole run),-79.9,,-8.3,0,0,3279,d7d26a3
 top-11-routed,2026-12-24,koeiachain_nhr,detailed route,-399.2,-188246,-238.2,257,0,8181,uncommitted
 top-12-slice-view-0045,2026-12-24,koeiachain_nhr,detailed route,-443.4,-679061,-267.6,210,0,7924,uncommitted
+slice-15-port-buffers,2026-12-24,nhr_slice,detailed route,-5.5,-18.3,10.5,,0,3317,uncommitted
+slice-16-inputs-at-zero,2026-12-24,nhr_slice,detailed route,-50.6,-5546.2,1.6,,0,3334,uncommitted
+slice-16-second-hold-repair,2026-12-24,nhr_slice,detailed route (violations),-62.1,-181.9,10.5,,44,3374,uncommitted
+slice-16-shift-hold-buffers,2026-12-24,nhr_slice,detailed route,-0.6,-0.6,8.1,,0,3321,uncommitted
+slice-16-shift-hold-buffers-12,2026-12-24,nhr_slice,detailed route (violations),-70.1,-79.6,4.8,,56,3325,uncommitted
+slice-16-sizing,2026-12-24,nhr_slice,detailed route,3.7,0.0,10.5,,0,3317,uncommitted
+slice-16-signoff-timing,2026-12-24,nhr_slice,sign-off (timing checks only),7.8,,-5.3,,0,3317,uncommitted

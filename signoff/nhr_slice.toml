@@ -10,7 +10,8 @@ def = "$layout/final/nhr_slice.def"
 gds = "$layout/final/nhr_slice.gds"
 
 # slice port budgets: about 60% of the period outside, the transport and result port registers sit
-# beside the slice, and every input comes from a transport register (at least 20 ps after the edge)
+# beside the slice, and every input comes from a register of the top, a transport register or a scan
+# stage (at least 20 ps after the edge in either mode)
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
@@ -20,7 +21,7 @@ output_ns = [0.0, 0.400]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.020, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]

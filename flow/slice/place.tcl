@@ -18,6 +18,11 @@ foreach blockage [$block getBlockages] {
 source flow/slice/scan_stitch.tcl
 global_connect
 
+# port buffers
+# every input gets a buffer of its own before repair, which leaves these in place; otherwise a port such
+# as wr_valid can end up driving a gate directly
+buffer_ports -inputs
+
 # repair
 # scan_en is held constant by case analysis, and the timer then reads its net's slew far too low, so the
 # case is lifted while repair builds the net's buffer tree

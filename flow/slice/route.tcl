@@ -23,6 +23,17 @@ write_db $::env(BUILD_DIR)/groute.odb
 detailed_route -output_drc $::env(BUILD_DIR)/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 \
   -droute_time_limit $::env(ROUTE_TIME_LIMIT)
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+stage_report route_before_sizing
+
+# sizing on extracted wires
+# cells are only resized, so the router has just their pins to route again
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(BUILD_DIR)/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 \
+  -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 stage_report route
 write_db $::env(BUILD_DIR)/route.odb
 write_def $::env(BUILD_DIR)/route.def
