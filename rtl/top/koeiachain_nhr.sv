@@ -43,8 +43,8 @@ module koeiachain_nhr
 
   logic [SLICES-1:0] dispatch_req_valid;
   logic [SLICES-1:0][REQ_W-1:0] dispatch_req_desc;
-  logic dispatch_wr_valid;
-  logic [WRITE_WORD_W-1:0] dispatch_wr_word;
+  logic [1:0] dispatch_wr_valid;
+  logic [1:0][WRITE_WORD_W-1:0] dispatch_wr_word;
   logic [SLICES-1:0] act_next;
 
   logic [SLICES-1:0] slice_rst_n;
@@ -171,8 +171,8 @@ module koeiachain_nhr
     .scan_en(scan_en),
     .in_req_valid(dispatch_req_valid[0]),
     .in_req_desc(dispatch_req_desc[0]),
-    .in_wr_valid(dispatch_wr_valid),
-    .in_wr_word(dispatch_wr_word),
+    .in_wr_valid(dispatch_wr_valid[0]),
+    .in_wr_word(dispatch_wr_word[0]),
     .slice_rst_n(slice_rst_n[0]),
     .req_valid(slice_req_valid[0]),
     .req_desc(slice_req_desc[0]),
@@ -188,8 +188,8 @@ module koeiachain_nhr
     .scan_en(scan_en),
     .in_req_valid(dispatch_req_valid[1]),
     .in_req_desc(dispatch_req_desc[1]),
-    .in_wr_valid(dispatch_wr_valid),
-    .in_wr_word(dispatch_wr_word),
+    .in_wr_valid(dispatch_wr_valid[0]),
+    .in_wr_word(dispatch_wr_word[0]),
     .slice_rst_n(slice_rst_n[1]),
     .req_valid(slice_req_valid[1]),
     .req_desc(slice_req_desc[1]),
@@ -205,8 +205,8 @@ module koeiachain_nhr
     .scan_en(scan_en),
     .in_req_valid(dispatch_req_valid[2]),
     .in_req_desc(dispatch_req_desc[2]),
-    .in_wr_valid(dispatch_wr_valid),
-    .in_wr_word(dispatch_wr_word),
+    .in_wr_valid(dispatch_wr_valid[0]),
+    .in_wr_word(dispatch_wr_word[0]),
     .slice_rst_n(slice_rst_n[2]),
     .req_valid(slice_req_valid[2]),
     .req_desc(slice_req_desc[2]),
@@ -222,8 +222,8 @@ module koeiachain_nhr
     .scan_en(scan_en),
     .in_req_valid(dispatch_req_valid[3]),
     .in_req_desc(dispatch_req_desc[3]),
-    .in_wr_valid(dispatch_wr_valid),
-    .in_wr_word(dispatch_wr_word),
+    .in_wr_valid(dispatch_wr_valid[0]),
+    .in_wr_word(dispatch_wr_word[0]),
     .slice_rst_n(slice_rst_n[3]),
     .req_valid(slice_req_valid[3]),
     .req_desc(slice_req_desc[3]),
@@ -239,8 +239,8 @@ module koeiachain_nhr
     .scan_en(scan_en),
     .in_req_valid(dispatch_req_valid[4]),
     .in_req_desc(dispatch_req_desc[4]),
-    .in_wr_valid(dispatch_wr_valid),
-    .in_wr_word(dispatch_wr_word),
+    .in_wr_valid(dispatch_wr_valid[1]),
+    .in_wr_word(dispatch_wr_word[1]),
     .slice_rst_n(slice_rst_n[4]),
     .req_valid(slice_req_valid[4]),
     .req_desc(slice_req_desc[4]),
@@ -256,8 +256,8 @@ module koeiachain_nhr
     .scan_en(scan_en),
     .in_req_valid(dispatch_req_valid[5]),
     .in_req_desc(dispatch_req_desc[5]),
-    .in_wr_valid(dispatch_wr_valid),
-    .in_wr_word(dispatch_wr_word),
+    .in_wr_valid(dispatch_wr_valid[1]),
+    .in_wr_word(dispatch_wr_word[1]),
     .slice_rst_n(slice_rst_n[5]),
     .req_valid(slice_req_valid[5]),
     .req_desc(slice_req_desc[5]),
@@ -273,8 +273,8 @@ module koeiachain_nhr
     .scan_en(scan_en),
     .in_req_valid(dispatch_req_valid[6]),
     .in_req_desc(dispatch_req_desc[6]),
-    .in_wr_valid(dispatch_wr_valid),
-    .in_wr_word(dispatch_wr_word),
+    .in_wr_valid(dispatch_wr_valid[1]),
+    .in_wr_word(dispatch_wr_word[1]),
     .slice_rst_n(slice_rst_n[6]),
     .req_valid(slice_req_valid[6]),
     .req_desc(slice_req_desc[6]),
@@ -290,8 +290,8 @@ module koeiachain_nhr
     .scan_en(scan_en),
     .in_req_valid(dispatch_req_valid[7]),
     .in_req_desc(dispatch_req_desc[7]),
-    .in_wr_valid(dispatch_wr_valid),
-    .in_wr_word(dispatch_wr_word),
+    .in_wr_valid(dispatch_wr_valid[1]),
+    .in_wr_word(dispatch_wr_word[1]),
     .slice_rst_n(slice_rst_n[7]),
     .req_valid(slice_req_valid[7]),
     .req_desc(slice_req_desc[7]),

@@ -14,8 +14,8 @@ module nhr_dispatch
   input  logic [SEL_W+ADDR_W+WDATA_W-1:0] write_word_in,
   output logic [SLICES-1:0] req_valid,
   output logic [SLICES-1:0][REQ_W-1:0] req_desc,
-  output logic wr_valid,
-  output logic [SEL_W+ADDR_W+WDATA_W-1:0] wr_word,
+  output logic [1:0] wr_valid,
+  output logic [1:0][SEL_W+ADDR_W+WDATA_W-1:0] wr_word,
   output logic [SLICES-1:0] act_next
 );
 
@@ -56,17 +56,18 @@ module nhr_dispatch
   end
 
   // valid bits
+  // the write register is kept once for each slice column, so no register drives all eight transports
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid <= '0;
-      wr_valid <= 1'b0;
+      wr_valid <= '0;
     end else begin
       req_valid <= slice_valid;
-      wr_valid <= write_load;
+      wr_valid <= {2{write_load}};
     end
   end
 
-  assign act_next = req_valid | {SLICES{wr_valid}};
+  assign act_next = req_valid | {{(SLICES/2){wr_valid[1]}}, {(SLICES/2){wr_valid[0]}}};
 
   // request registers
   for (genvar s = 0; s < SLICES; s++) begin : gen_request
@@ -95,7 +96,7 @@ module nhr_dispatch
   );
 
   always_ff @(posedge wr_clk) begin
-    wr_word <= write_word_in;
+    wr_word <= {2{write_word_in}};
   end
 
 endmodule
