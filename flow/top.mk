@@ -35,6 +35,7 @@ TOP_PNR_COMMON = flow/top/libs.tcl flow/top/fences.tcl $(TOP_FUNC_SDC) $(TOP_SLI
 # settings of single stages
 TOP_GATE_LIMIT := 24
 TOP_ROUTE_ITERATIONS := 20
+TOP_ECO_ROUNDS := 4
 
 # $(call top_stage,NAME,DATABASE_IN,STAGE_SETTINGS)
 define top_stage
@@ -51,7 +52,8 @@ $(eval $(call top_stage,detail,$(TOP_BUILD)/5_stitched.odb))
 $(eval $(call top_stage,groute,$(TOP_BUILD)/6_placed.odb))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/6_placed.odb))
 $(eval $(call top_stage,route,$(TOP_BUILD)/8_cts.odb,ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)))
-$(eval $(call top_stage,final,$(TOP_BUILD)/9_route.odb))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/9_route.odb,ECO_ROUNDS=$(TOP_ECO_ROUNDS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)))
+$(eval $(call top_stage,final,$(TOP_BUILD)/10_eco.odb))
 
 # $(call top_run,NAME,EXTRA_ENV)
 define top_run
@@ -99,6 +101,11 @@ $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/route.stamp
 	$(call top_run,route,ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 	@grep -h 'DRT-\|^worst slack\|^tns' $(TOP_BUILD)/logs/route.log | tail -5
 
+# repair on the routed database
+$(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/eco.stamp
+	$(call top_run,eco,ECO_ROUNDS=$(TOP_ECO_ROUNDS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
+	@grep -h 'DRT-9905\|^worst slack\|^tns' $(TOP_BUILD)/logs/eco.log | tail -4
+
 # final layout: fill, checks, netlist
 TOP_FINAL := $(TOP_BUILD)/final/$(TOP)
 $(TOP_FINAL).odb: $(TOP_BUILD)/final.stamp
@@ -136,13 +143,14 @@ $(TOP_IMAGE): $(TOP_BUILD)/6_placed.def flow/top/image.tcl
 	  || { tail -20 $(TOP_BUILD)/logs/image.log; exit 1; }
 	convert $(TOP_BUILD)/placed_full.png -resize 360x -strip $@
 
-.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) groute-$(TOP) cts-$(TOP) route-$(TOP) final-$(TOP) image-$(TOP) clean-$(TOP)
+.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) groute-$(TOP) cts-$(TOP) route-$(TOP) eco-$(TOP) final-$(TOP) image-$(TOP) clean-$(TOP)
 synth-$(TOP): $(TOP_NETLIST)
 floorplan-$(TOP): $(TOP_BUILD)/3_pdn.odb
 place-$(TOP): $(TOP_BUILD)/6_placed.odb
 groute-$(TOP): $(TOP_BUILD)/7_groute.odb
 cts-$(TOP): $(TOP_BUILD)/8_cts.odb
 route-$(TOP): $(TOP_BUILD)/9_route.odb
+eco-$(TOP): $(TOP_BUILD)/10_eco.odb
 final-$(TOP): $(TOP_FINAL).gds
 image-$(TOP): $(TOP_IMAGE)
 

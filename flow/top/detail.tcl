@@ -8,13 +8,22 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 # port buffers and electrical repair
-# scan_en is held by case analysis in this mode, so -case_ports is needed for it to get a buffer tree.
+# buffer_ports passes over inputs held by case analysis, so scan_clk gets its buffer by hand. scan_en is held
+# too, and the timer then reads its net's slew far too low, so the case is lifted while repair builds its tree.
 estimate_parasitics -placement
 buffer_ports
+set scan_clock_pin [[lindex [[[ord::get_db_block] findBTerm scan_clk] getBPins] 0] getBBox]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets scan_clk] \
+  -load_pins [get_pins -of_objects [get_nets scan_clk] -filter "direction == input"] \
+  -location [list [expr {[$scan_clock_pin xMax] / double($dbu) + 1.0}] [expr {[$scan_clock_pin yMin] / double($dbu)}]] \
+  -buffer_name input_scan_clk -net_name input_scan_clk
 
 # wires of up to 250 um stay whole: the results of column A cross a column B slice in one span of 155 um, and a
 # repeater halfway could only stand in a row channel or the south strip, which then overflowed at global route
+unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -max_wire_length 250
+set_case_analysis 0 [get_ports scan_en]
 join_fences
 
 # legal placement and setup repair
@@ -32,27 +41,33 @@ detailed_placement
 # a wire over a slice has no room for a repeater on its way, and repair left small buffers driving such spans of
 # 150 um and more at 110 to 140 ps; every buffer whose net spans over 80 um becomes the strongest one.
 set block [ord::get_db_block]
-set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
-set upsized 0
-foreach inst [$block getInsts] {
-  if {![regexp {^BUFx([0-9]+)} [[$inst getMaster] getName] -> drive] || $drive >= 12} {
-    continue
+proc upsize_long_drivers {} {
+  global block
+  set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+  set upsized 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUFx([0-9]+)} [[$inst getMaster] getName] -> drive] || $drive >= 12} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] > 80 * [$block getDbUnitsPerMicron]} {
+      $inst swapMaster $strong
+      incr upsized
+    }
   }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set box [$net getTermBBox]
-  if {[$box dx] + [$box dy] > 80 * [$block getDbUnitsPerMicron]} {
-    $inst swapMaster $strong
-    incr upsized
-  }
+  puts "long-wire drivers upsized: $upsized"
 }
-puts "long-wire drivers upsized: $upsized"
+upsize_long_drivers
 
-# joining and upsizing moved and changed cells, so the paths are repaired once more, without undoing the upsizing
+# joining and upsizing moved and changed cells, so the paths are repaired once more, without undoing the upsizing,
+# and the buffers that this repair adds are upsized in turn
 estimate_parasitics -placement
 repair_timing -setup -skip_size_down
+upsize_long_drivers
 join_fences
 detailed_placement
 check_placement

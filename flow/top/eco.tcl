@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] libs.tcl]
+
+read_db $::env(OUT_DIR)/9_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# repair on extracted wires, each round routed and extracted again
+set extraction "-ext_model_file $platform/rcx_patterns.rules"
+repair_routed_timing -extract_args $extraction -hold_margin 5 -rounds $::env(ECO_ROUNDS) \
+  -route_args "-droute_end_iter $::env(ROUTE_ITERATIONS)"
+check_wiring
+
+set reports $::env(OUT_DIR)/reports
+extract_parasitics -for_timing {*}$extraction
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/eco_electrical.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/eco_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/eco_hold.rpt
+
+write_db $::env(OUT_DIR)/10_eco.odb
+write_def $::env(OUT_DIR)/10_eco.def
