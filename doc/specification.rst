@@ -423,6 +423,16 @@ glitch-free, ``scan_mode`` is changed only while both clocks are stopped. The tr
 reaches the slice clock pins, the west strip, the transport registers and the east strip. It is
 balanced against the insertion delay of the slices as their Liberty views give it.
 
+The top's tree has a trunk of its own. From the mux, one root buffer drives column A's branch down
+the west strip and one drives column B's along the middle row channel and down the column channel,
+each with a node at the clock pin height of every slice row. A node feeds its slice, a tap for the
+transport fence beside it, in column B a tap for its result row across the slice, and taps for the
+unfenced registers nearest it. Below the taps and the clock gates the tree builder makes the leaves.
+Each branch is then delayed with small buffers until every register of the top meets the latest
+slice's registers (pin arrival plus the view's insertion delay). Since the slices cannot be clocked
+earlier than the trunk reaches them, that arrival sets the top's latency, about 860 ps at SS (run
+top-13).
+
 The SRAM clock pins are given about 60 ps of early skew against the registers that drive them. The
 macro model needs 50 ps of hold on each input, 55 ps with the 10% derate of its typical-only view,
 and the hold uncertainty adds 8 ps. With the macro clock 60 ps early, that requirement is met by
@@ -619,6 +629,20 @@ than 66% leaves, because every west-to-east wire runs in the bands. The slice is
 in a core of 152.1 x 165.2 um, at a partition utilization of 27 to 29%, and the 66% target is not
 met. The die follows from the slice outline (``flow/top/floorplan.tcl`` derives it from the slice's
 abstract).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fcca7f3, whose change (one write register of the dispatch stage for each
+slice column) came from the placed timing of the top (run top-13). At the freeze the slice has 13,916
+cells in synthesis and 3,317 um² of standard cells after scan, the clock tree and repair (run
+slice-16). At the 66% partition utilization of this specification they need about 5,030 um² of free
+area beside the 14,045 um² of macros, a core of about 19,070 um². In the seven-column arrangement,
+145 um wide, that is a partition outline of about 145 x 132 um. Four such slices high with row
+channels of up to 8 um and two wide with the 10 um channel, the 8 um east strip and a west strip of
+15 um give a die of about 323 x 646 um at 1:2. The layout keeps the larger outline of the previous
+section (slice 153.1 x 169.6 um, die 349.3 x 698.5 um) for the reason given there and in review row
+L2. A later RTL change needs a reason from a report, a review or a failing test.
 
 Power grid and IR drop
 ======================

@@ -44,3 +44,6 @@ slice-16-shift-hold-buffers,2026-12-24,nhr_slice,detailed route,-0.6,-0.6,8.1,,0
 slice-16-shift-hold-buffers-12,2026-12-24,nhr_slice,detailed route (violations),-70.1,-79.6,4.8,,56,3325,uncommitted
 slice-16-sizing,2026-12-24,nhr_slice,detailed route,3.7,0.0,10.5,,0,3317,uncommitted
 slice-16-signoff-timing,2026-12-24,nhr_slice,sign-off (timing checks only),7.8,,-5.3,,0,3317,uncommitted
+top-signoff-01,2026-12-24,koeiachain_nhr,sign-off (whole run),-1596.0,,-1805.9,,14,,62e8d35
+top-13-trunk-and-scan-stages,2026-12-24,koeiachain_nhr,ECO on the routed database,-124.4,-48383,-6.9,0,0,,926f6c8
+slice-signoff-03,2026-12-24,nhr_slice,sign-off (whole run),7.8,,9.4,0,0,3317,bd37a5d
