@@ -64,4 +64,4 @@ signoff: final-$(SLICE) views-$(SLICE) final-$(TOP)
 	python3 scripts/power_workloads.py
 	python3 scripts/ir_map.py
 	python3 scripts/four_state_sim.py
-	python3 scripts/flat_timing.py
+	python3 scripts/flat_timing.py --top-spef $(TOP_FINAL).spef

@@ -112,7 +112,7 @@ $(TOP_FINAL).odb: $(TOP_BUILD)/final.stamp
 	$(call top_run,final)
 	@grep -h '^worst slack\|^tns\|DRT-9905\|ANT-' $(TOP_BUILD)/logs/final.log | tail -6
 
-$(TOP_FINAL).def $(TOP_FINAL).v: $(TOP_FINAL).odb
+$(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef: $(TOP_FINAL).odb
 
 # GDS, merged by KLayout from the DEF, the kit's cell layouts and the slice's own GDS
 # the reader looks for relative LEF and layout paths beside the DEF, so all paths are absolute

@@ -30,3 +30,4 @@ report_design_area
 write_db $final/koeiachain_nhr.odb
 write_def $final/koeiachain_nhr.def
 write_verilog $final/koeiachain_nhr.v
+write_spef $final/koeiachain_nhr.spef
