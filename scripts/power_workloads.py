@@ -30,6 +30,12 @@ LOAD25_SHARE = 0.40
 # the specification's 25% load is a quarter of the full-load lookup rate, so a run far from that judges another load
 LOAD25_RATE = (0.20, 0.30)
 
+# power is taken over the last frames of the bench's full-load window, each frame with its write slot, because the
+# netlist simulations dump every pin of a slice and take minutes a frame at full load
+POWER_FRAMES = 4
+FRAME_CYCLES = 128
+DESIGN = "designs/koeiachain_nhr.json"
+
 # sign-off asks the same share of annotated pins of its own power run
 ACTIVITY_SHARE = 0.95
 
@@ -55,6 +61,12 @@ def latest_top_def():
     if not found:
         raise reader.ReadError(f"no top database among {' '.join(TOP_DEFS)}")
     return max(found, key=lambda path: os.path.getmtime(os.path.join(REPOSITORY, path)))
+
+
+def frame_ns():
+    with reader.open_text(os.path.join(REPOSITORY, DESIGN)) as stream:
+        clocks = json.load(stream)["clocks"]
+    return FRAME_CYCLES * clocks[0]["period_ns"]
 
 
 def tech_lefs(slice_lef):
@@ -395,18 +407,22 @@ def measure(options, item):
         item(problem is None and found["passed"] and not found["failed"], f"rtl_bench.{workload}",
              problem or ("BENCH_PASS" if found["passed"] else "no_BENCH_PASS"), "BENCH_PASS")
 
-        # the bench's own full-load window, then windows of the same length ending with the traffic at 25% load, and
-        # at idle, where every window after reset is alike
+        # the end of the bench's own full-load window, then windows of the same length ending with the traffic at 25%
+        # load, and at the end of the idle run, whose tables are loaded first
         if workload == "workload":
             for key in ("full_load_start_ns", "full_load_end_ns"):
                 if key not in found["figures"]:
                     raise Failure(f"the_workload_run_prints_no_{key}")
-            windows[workload] = (found["figures"]["full_load_start_ns"], found["figures"]["full_load_end_ns"])
-        elif workload == "load25":
-            length = windows["workload"][1] - windows["workload"][0]
-            windows[workload] = (found["last_traffic_ns"] - length, found["last_traffic_ns"])
+            start = found["figures"]["full_load_start_ns"]
+            end = found["figures"]["full_load_end_ns"]
+            length = POWER_FRAMES * frame_ns()
+            item(end - start >= length, "window.full_load_frames", f"{(end - start) / frame_ns():.2f}",
+                 f"at_least_{POWER_FRAMES}")
+            windows[workload] = (end - length, end)
         else:
-            windows[workload] = windows["workload"]
+            length = windows["workload"][1] - windows["workload"][0]
+            end = found["last_traffic_ns"] if workload == "load25" else found["end_ns"]
+            windows[workload] = (end - length, end)
         start, end = windows[workload]
         item(0 < start < end <= found["end_ns"], f"window.{workload}", f"{start:.0f}_to_{end:.0f}_ns",
              f"inside_0_to_{found['end_ns']:.0f}_ns")
@@ -479,6 +495,11 @@ def judge(figures, item):
         print(f"FIGURE {workload}.sram_estimate_mw {sram:.1f}")
         print(f"FIGURE {workload}.chip_with_sram_estimate_mw {top + slices + sram:.1f}")
         print(f"FIGURE {workload}.results_per_cycle {entry['results_per_cycle']:.3f}")
+
+    # idle means no lookup and no write, so no macro may be enabled in its window
+    enabled = [label for label, power in figures["workloads"]["idle"]["sram_macro_mw"].items()
+               if power != SRAM_DISABLED_MW]
+    item(not enabled, "idle_macros_enabled", len(enabled), 0)
 
     rate = figures["workloads"]["load25"]["results_per_cycle"] / figures["workloads"]["workload"]["results_per_cycle"]
     item(LOAD25_RATE[0] <= rate <= LOAD25_RATE[1], "load25_rate", f"{rate:.3f}",

@@ -712,50 +712,122 @@ module nhr_tb;
     return 0.25 + 0.7 * real'(generator.below(1000)) / 1000.0;
   endfunction
 
-  // full 16-word stack: tunnel 4, list 8 with a binding at 3 expanded to 5 words
-  localparam int FULL_TUNNEL = 'h21;
-  localparam int FULL_LIST = 'h1A0;
-  localparam int FULL_EXPANSION = 'h47;
-  localparam int FULL_GROUP_A = 'h012;
-  localparam int FULL_GROUP_B = 'h3C5;
+  // full-load tables hold random words, and every entry resolves to exactly STACK_WORDS words. each list carries
+  // a binding word at every position, so an entry takes its expansion by its binding position
+  localparam int LOAD_TUNNELS = 4;
+  localparam int LOAD_LISTS = 4;
+  localparam int LOAD_EXPANSIONS = 4;
+  localparam int LOAD_GROUPS = 32;
+  localparam int LOAD_ADJACENCY_FIRST = 504;
+  localparam int LOAD_ADJACENCIES = 16;
+  localparam int LOAD_WAIT = 16000;
 
-  function automatic logic [63:0] full_entry(bit srv6);
-    return nhg_entry(1, srv6, FULL_LIST, 8, 3, 1, FULL_TUNNEL, 4, 511, 2);
+  int load_tunnels [$];
+  int load_lists [$];
+  int load_expansions [$];
+  int load_groups [$];
+  int load_lengths [LOAD_LISTS][LIST_WORDS];
+  logic [255:0] load_list_words [LOAD_LISTS];
+
+  function automatic void distinct_rows(ref int rows [$], input int count, input int limit);
+    bit taken [int];
+    rows.delete();
+    while (rows.size() < count) begin
+      int row;
+      row = generator.below(limit);
+      if (!taken.exists(row)) begin
+        taken[row] = 1;
+        rows.push_back(row);
+      end
+    end
   endfunction
 
-  function automatic void write_full_stack();
-    logic [255:0] list;
-    list = random_words();
-    list[WORD_W * 3 +: WORD_W] = binding_word(FULL_EXPANSION, 5, 20'(generator.word()));
-    write_adjacency(511, random_double());
-    write_adjacency(0, random_double());
-    write_tunnel(FULL_TUNNEL, random_quad());
-    write_list(FULL_LIST, list);
-    write_expansion(FULL_EXPANSION, random_words());
-    write_nhg(FULL_GROUP_A, full_entry(1));
-    write_nhg(FULL_GROUP_B, full_entry(0));
+  // a list position and lengths that add up to a full stack, any tunnel, and an ecmp group inside the written
+  // adjacency rows, which cross from row 511 to row 0
+  function automatic logic [63:0] load_entry();
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      int list;
+      int position;
+      int list_length;
+      int tunnel_length;
+      int count;
+      int base;
+      list = generator.below(LOAD_LISTS);
+      position = generator.below(LIST_WORDS);
+      list_length = generator.range(position + 1, LIST_WORDS);
+      tunnel_length = STACK_WORDS + 1 - list_length - load_lengths[list][position];
+      if (tunnel_length < 1 || tunnel_length > TUN_WORDS)
+        continue;
+      count = generator.range(1, LOAD_ADJACENCIES);
+      base = (LOAD_ADJACENCY_FIRST + generator.below(LOAD_ADJACENCIES - count + 1)) % 512;
+      return nhg_entry(1, generator.chance(50), load_lists[list], list_length, position, 1,
+                       load_tunnels[generator.below(LOAD_TUNNELS)], tunnel_length, base, count);
+    end
+    fail("bench: no list position gives a full stack");
+    return '0;
   endfunction
 
-  function automatic void full_stack_rewrites(ref rewrite_t jobs [$]);
-    logic [127:0] nhg_mask;
-    nhg_mask = '1;
-    nhg_mask[N_SRV6] = 0;
-    jobs.push_back(rewrite_job(TBL_ADJ, 511));
-    jobs.push_back(rewrite_job(TBL_TUN, FULL_TUNNEL));
-    jobs.push_back(rewrite_job(TBL_LIST, FULL_LIST, 0, 'hFFF << 96, 128'(binding_word(FULL_EXPANSION, 5)) << 96));
-    jobs.push_back(rewrite_job(TBL_EXP, FULL_EXPANSION, 0));
-    jobs.push_back(rewrite_job(TBL_NHG, FULL_GROUP_A, 0, nhg_mask, 128'(full_entry(0))));
-    jobs.push_back(rewrite_job(TBL_ADJ, 0));
-    jobs.push_back(rewrite_job(TBL_LIST, FULL_LIST, 1));
-    jobs.push_back(rewrite_job(TBL_EXP, FULL_EXPANSION, 1));
-    jobs.push_back(rewrite_job(TBL_NHG, FULL_GROUP_B, 0, nhg_mask, 128'(full_entry(0))));
+  function automatic void write_load_tables();
+    int shortest;
+    distinct_rows(load_tunnels, LOAD_TUNNELS, ROWS);
+    distinct_rows(load_lists, LOAD_LISTS, 512);
+    distinct_rows(load_expansions, LOAD_EXPANSIONS, ROWS);
+    distinct_rows(load_groups, LOAD_GROUPS, 1024);
+    shortest = STACK_WORDS + 1 - TUN_WORDS - LIST_WORDS;
+    if (shortest < 1)
+      shortest = 1;
+
+    for (int i = 0; i < LOAD_ADJACENCIES; i++)
+      write_adjacency((LOAD_ADJACENCY_FIRST + i) % 512, random_double());
+    foreach (load_tunnels[i])
+      write_tunnel(load_tunnels[i], random_quad());
+    foreach (load_expansions[i])
+      write_expansion(load_expansions[i], random_words());
+    for (int i = 0; i < LOAD_LISTS; i++) begin
+      load_list_words[i] = random_words();
+      for (int k = 0; k < LIST_WORDS; k++) begin
+        load_lengths[i][k] = generator.range(shortest, EXP_WORDS);
+        load_list_words[i][WORD_W * k +: B_ELEN_HI + 1] =
+          12'(binding_word(load_expansions[generator.below(LOAD_EXPANSIONS)], load_lengths[i][k]));
+      end
+      write_list(load_lists[i], load_list_words[i]);
+    end
+    foreach (load_groups[i])
+      write_nhg(load_groups[i], load_entry());
   endfunction
+
+  // rewrites cycle over the tables. an nhg row takes a new entry, and a list keeps its binding fields
+  function automatic rewrite_t load_rewrite(int index);
+    int list;
+    bit high;
+    logic [127:0] keep;
+    case (index % 8)
+      0, 4: return rewrite_job(TBL_NHG, load_groups[generator.below(LOAD_GROUPS)], 0, '1, 128'(load_entry()));
+      1: return rewrite_job(TBL_TUN, load_tunnels[generator.below(LOAD_TUNNELS)]);
+      2, 6: begin
+        list = generator.below(LOAD_LISTS);
+        high = index % 8 == 6;
+        keep = '0;
+        for (int k = 0; k < 4; k++)
+          keep[WORD_W * k +: B_ELEN_HI + 1] = '1;
+        return rewrite_job(TBL_LIST, load_lists[list], high, keep, load_list_words[list][128 * high +: 128]);
+      end
+      3: return rewrite_job(TBL_ADJ, (LOAD_ADJACENCY_FIRST + generator.below(LOAD_ADJACENCIES)) % 512);
+      default: return rewrite_job(TBL_EXP, load_expansions[generator.below(LOAD_EXPANSIONS)], index % 8 == 7);
+    endcase
+  endfunction
+
+  task automatic load_targets();
+    write_load_tables();
+    wait_applied(LOAD_WAIT);
+    foreach (load_groups[i])
+      add_target(load_groups[i]);
+  endtask
 
   // tests
 
   task automatic test_workload();
-    rewrite_t jobs [$];
-    int job;
+    int rewrites;
     int frames;
     int frame_results [SLICES];
     int lowest;
@@ -764,13 +836,8 @@ module nhr_tb;
     int used_before;
 
     initial_reset();
-    write_full_stack();
-    wait_applied();
-
-    add_target(FULL_GROUP_A);
-    add_target(FULL_GROUP_B);
-    full_stack_rewrites(jobs);
-    job = 0;
+    load_targets();
+    rewrites = 0;
     require_full_stack = 1;
     set_load(100);
 
@@ -787,8 +854,8 @@ module nhr_tb;
         frame_results[s] = 0;
       for (int c = 0; c < FRAME; c++) begin
         if (feed.size() < 4) begin
-          feed_rewrite(jobs[job]);
-          job = (job + 1) % jobs.size();
+          feed_rewrite(load_rewrite(rewrites));
+          rewrites++;
         end
         step();
         for (int s = 0; s < SLICES; s++)
@@ -810,47 +877,36 @@ module nhr_tb;
     require_full_stack = 0;
   endtask
 
+  // the workload's entries at a quarter of its lookup rate and a quarter of its write slots
   task automatic test_load25();
-    rewrite_t jobs [$];
-    int job;
-    logic [255:0] short_list;
+    int rewrites;
+
+    initial_reset();
+    load_targets();
+    rewrites = 0;
+    require_full_stack = 1;
 
     // a quarter of the eight slices' rate is two lookups a cycle, so each port offers one in eight
-    initial_reset();
     set_load(13);
-
-    // entries become targets as soon as they are written
-    write_nhg('h155, nhg_entry(0, 1, 'h1FF, 8, 7, 1, 'hFF, 4, 'h1FF, 16));
-    wait_applied();
-    add_target('h155);
-    short_list = random_words();
-    write_adjacency(0, random_double());
-    write_half(TBL_LIST, 'h033, 0, short_list[127:0]);
-    write_nhg('h2A7, nhg_entry(1, 0, 'h033, 3, 0, 0, 0, 0, 0, 1));
-    wait_applied();
-    add_target('h2A7);
-    write_full_stack();
-    wait_applied();
-    add_target(FULL_GROUP_A);
-    add_target(FULL_GROUP_B);
-
-    // some writes under load
-    full_stack_rewrites(jobs);
-    job = 0;
-    for (int c = 0; c < 8 * FRAME; c++) begin
-      if (feed.size() == 0 && c % (2 * FRAME) == 0) begin
-        feed_rewrite(jobs[job]);
-        job = (job + 1) % jobs.size();
+    for (int c = 0; c < 14 * FRAME; c++) begin
+      if (feed.size() == 0 && c % (4 * FRAME) == 0) begin
+        feed_rewrite(load_rewrite(rewrites));
+        rewrites++;
       end
       step();
     end
+    if (short_stacks != 0)
+      fail($sformatf("bench: %0d load25 lookups were not expanded to %0d words", short_stacks, STACK_WORDS));
+    require_full_stack = 0;
     for (int s = 0; s < SLICES; s++)
       $display("load25: slice %0d returned %0d results", s, results_per_slice[s]);
   endtask
 
+  // the workload's tables, then the clock alone for longer than the full-load window
   task automatic test_idle();
     initial_reset();
-    step(3000);
+    load_targets();
+    step(14 * FRAME);
   endtask
 
   // one versioning check: lookups on every port before, during and after the slot that applies an nhg word
