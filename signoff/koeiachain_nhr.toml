@@ -109,3 +109,6 @@ reason = "the reset pin is asynchronous and enters through the two-flop synchron
 [power]
 mode = "func"
 workload = "test=workload"
+# the full-load frames only; the run first loads the tables, which takes most of its time
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"

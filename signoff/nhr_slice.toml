@@ -54,3 +54,6 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [power]
 mode = "func"
 workload = "test=workload"
+# the full-load frames only; the run first loads the tables, which takes most of its time
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
