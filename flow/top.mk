@@ -9,6 +9,7 @@ TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
 # the slices' abstract and slow timing view, which the top's stages wait for
 TOP_SLICE_LEF ?= $(SLICE_BUILD)/views/$(SLICE).lef
 TOP_SLICE_LIB ?= $(SLICE_BUILD)/views/$(SLICE)_SS.lib
+TOP_SLICE_LIB_FAST ?= $(SLICE_BUILD)/views/$(SLICE)_FF.lib
 
 TOP_ALL := place-$(TOP)
 
@@ -52,7 +53,7 @@ $(eval $(call top_stage,detail,$(TOP_BUILD)/5_stitched.odb))
 $(eval $(call top_stage,groute,$(TOP_BUILD)/6_placed.odb))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/6_placed.odb))
 $(eval $(call top_stage,route,$(TOP_BUILD)/8_cts.odb,ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)))
-$(eval $(call top_stage,eco,$(TOP_BUILD)/9_route.odb,ECO_ROUNDS=$(TOP_ECO_ROUNDS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/9_route.odb $(TOP_SLICE_LIB_FAST),ECO_ROUNDS=$(TOP_ECO_ROUNDS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST)))
 $(eval $(call top_stage,final,$(TOP_BUILD)/10_eco.odb))
 
 # $(call top_run,NAME,EXTRA_ENV)
@@ -101,9 +102,9 @@ $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/route.stamp
 	$(call top_run,route,ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 	@grep -h 'DRT-\|^worst slack\|^tns' $(TOP_BUILD)/logs/route.log | tail -5
 
-# repair on the routed database
+# repair on the routed database, hold at the fast corner too
 $(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/eco.stamp
-	$(call top_run,eco,ECO_ROUNDS=$(TOP_ECO_ROUNDS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
+	$(call top_run,eco,ECO_ROUNDS=$(TOP_ECO_ROUNDS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST))
 	@grep -h 'DRT-9905\|^worst slack\|^tns' $(TOP_BUILD)/logs/eco.log | tail -4
 
 # final layout: fill, checks, netlist

@@ -8,16 +8,19 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 # port buffers and electrical repair
-# buffer_ports passes over inputs held by case analysis, so scan_clk gets its buffer by hand. scan_en is held
-# too, and the timer then reads its net's slew far too low, so the case is lifted while repair builds its tree.
+# buffer_ports passes over clock inputs and inputs held by case analysis, so both clock pins get their buffer
+# by hand; the clock tree stage builds no tree on the port side of the clock mux. scan_en is held too, and
+# the timer then reads its net's slew far too low, so the case is lifted while repair builds its tree.
 estimate_parasitics -placement
 buffer_ports
-set scan_clock_pin [[lindex [[[ord::get_db_block] findBTerm scan_clk] getBPins] 0] getBBox]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets scan_clk] \
-  -load_pins [get_pins -of_objects [get_nets scan_clk] -filter "direction == input"] \
-  -location [list [expr {[$scan_clock_pin xMax] / double($dbu) + 1.0}] [expr {[$scan_clock_pin yMin] / double($dbu)}]] \
-  -buffer_name input_scan_clk -net_name input_scan_clk
+foreach {port cell} {clk BUFx16f_ASAP7_75t_R scan_clk BUFx4_ASAP7_75t_R} {
+  set pin_box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  insert_buffer -buffer_cell $cell -net [get_nets $port] \
+    -load_pins [get_pins -of_objects [get_nets $port] -filter "direction == input"] \
+    -location [list [expr {[$pin_box xMax] / double($dbu) + 1.0}] [expr {[$pin_box yMin] / double($dbu)}]] \
+    -buffer_name input_$port -net_name input_$port
+}
 
 # wires of up to 250 um stay whole: the results of column A cross a column B slice in one span of 155 um, and a
 # repeater halfway could only stand in a row channel or the south strip, which then overflowed at global route

@@ -7,13 +7,27 @@ foreach vt {R L SL} {
 }
 read_lef $::env(SLICE_LEF)
 
-foreach group {AO INVBUF OA SIMPLE SEQ} {
-  foreach vt {RVT LVT SLVT} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*]
+# setup at the slow corner; a stage given the fast slice view also repairs hold at the fast corner
+set corners {SS}
+if {[info exists ::env(SLICE_LIB_FAST)] && $::env(SLICE_LIB_FAST) ne ""} {
+  set corners {SS FF}
+  define_corners slow fast
+}
+foreach corner $corners {
+  set options [expr {[llength $corners] > 1 ? [list -corner [dict get {SS slow FF fast} $corner]] : {}}]
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach vt {RVT LVT SLVT} {
+      read_liberty {*}$options [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]
+    }
   }
 }
 
 # slices are black boxes until their timing view exists
 if {$::env(SLICE_LIB) ne "" && [file exists $::env(SLICE_LIB)]} {
-  read_liberty $::env(SLICE_LIB)
+  if {[llength $corners] > 1} {
+    read_liberty -corner slow $::env(SLICE_LIB)
+    read_liberty -corner fast $::env(SLICE_LIB_FAST)
+  } else {
+    read_liberty $::env(SLICE_LIB)
+  }
 }
