@@ -47,3 +47,7 @@ slice-16-signoff-timing,2026-12-24,nhr_slice,sign-off (timing checks only),7.8,,
 top-signoff-01,2026-12-24,koeiachain_nhr,sign-off (whole run),-1596.0,,-1805.9,,14,,62e8d35
 top-13-trunk-and-scan-stages,2026-12-24,koeiachain_nhr,ECO on the routed database,-124.4,-48383,-6.9,0,0,,926f6c8
 slice-signoff-03,2026-12-24,nhr_slice,sign-off (whole run),7.8,,9.4,0,0,3317,bd37a5d
+top-signoff-02,2026-12-24,koeiachain_nhr,sign-off (stopped after slack),-104.6,,-65.6,,,,83e0efc
+top-14-clock-port-and-fast-hold,2026-12-24,koeiachain_nhr,final (after the ECO stage),-118.5,-33744,-22.2,0,0,,139d3df
+slice-signoff-04,2026-12-24,nhr_slice,sign-off (whole run),7.8,,9.4,0,0,3317,0aa57a9
+slice-signoff-05,2026-12-24,nhr_slice,sign-off (whole run),7.8,,9.4,0,0,3317,262ffbd

@@ -10,46 +10,51 @@ tables in 13 SRAM macros, resolves one lookup per cycle in a fixed 9-cycle pipel
 
 ![Top level, placed](doc/images/koeiachain_nhr.png)
 
-**Status: not signed off.** Both levels are synthesized, placed and routed at full size (8 slices of 13
-macros). The slice routes with no router violation but misses setup and hold by tens of picoseconds;
-the top routes with no router violation but misses timing by hundreds of picoseconds after its clock
-tree. No level has given SIGNOFF PASS. Every miss stands in `signoff/pending` with its figure and cause.
-The RTL is not frozen.
+**Status: not signed off.** Both levels are synthesized, placed, routed and merged to GDS at full size
+(8 slices of 13 macros). The slice's whole sign-off run passes every check but its static IR drop at
+full load (0.84% against 0.6%, run slice-signoff-05). The top routes with no router violation and passes LVS, the RTL
+and netlist equivalence, gate simulation, IR and power checks in its whole run, but misses setup on the
+grant loop and hold at the fast corner, and its DRC finds M4 spacing markers at the slices' edges. Every
+miss stands in `signoff/pending` with its figure and cause. The RTL is frozen at commit fcca7f3
+(specification, RTL freeze).
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lookups per 128 cycles, lowest slice | at least 127 | 127 | sign-off bench, test=workload (commit 7b4ac02) |
-| latency, ingress to result | at most 22 cycles | 16 | sign-off bench, test=workload (commit 7b4ac02) |
-| placed setup WNS at SS, slice | no worse than -33 ps | +13.2 ps | runs/slice-14 (d7d26a3) |
-| placed setup WNS at SS, top | no worse than -33 ps | -150.5 ps, all from the scan ports of the middle slice rows in the functional mode; functional paths alone -8.4 to -62.7 ps | CI run from a clean clone (c6c7e8b); runs/top-06, top-12 |
-| routed setup / hold at SS and FF, slice | no negative slack | -79.9 ps / -8.3 ps (sign-off) | runs/slice-signoff-02 (d7d26a3) |
-| routed setup / hold, top | no negative slack | -292.4 ps / -133.6 ps, 0 router violations | CI run from a clean clone (c6c7e8b); runs/top-11, top-12 |
-| router violations, DRC and LVS, slice | none | 0 markers; drc and lvs pass | runs/slice-signoff-02 |
-| whole sign-off, slice | SIGNOFF PASS | FAIL: 24 checks pass; slack, port-register skew, one port buffer and the record fail | runs/slice-signoff-02 |
-| SLVT share | at most 25% of cells | slice 8.9%, top 2.9% | scripts/check_vt.py on the routed slice and placed top |
-| partition utilization at RTL freeze | 66% | 29.5% (missed, see doc/design_review.rst row L2) | scripts/check_floorplan.py |
-| flops behind clock gates | at least 95% | slice 99.94%, top 98.79% | scripts/check_gating.py on the synthesized netlists |
+| lookups per 128 cycles, lowest slice | at least 127 | 127 | sign-off bench, test=workload (commit a22846a) |
+| latency, ingress to result | at most 22 cycles | 16 | sign-off bench, test=workload (commit a22846a) |
+| placed setup WNS at SS, slice | no worse than -33 ps | +19.7 ps | runs/slice-16 (bd37a5d) |
+| placed setup WNS at SS, top | no worse than -33 ps | TOP_PLACED | TOP_PLACED_RUN |
+| routed setup / hold at SS and FF, slice | no negative slack | +7.8 ps / +9.4 ps (sign-off) | runs/slice-signoff-03 (bd37a5d) |
+| routed setup / hold, top | no negative slack | TOP_ROUTED | TOP_ROUTED_RUN |
+| router violations, DRC and LVS, slice | none | 0 markers; drc and lvs pass | runs/slice-signoff-05 |
+| router violations, DRC and LVS, top | none | TOP_DRC | TOP_SIGNOFF_RUN |
+| whole sign-off, slice | SIGNOFF PASS | FAIL: 26 checks pass, ir fails (0.84% against 0.6%) | runs/slice-signoff-05 (262ffbd) |
+| whole sign-off, top | SIGNOFF PASS | TOP_SIGNOFF | TOP_SIGNOFF_RUN |
+| SLVT share | at most 25% of cells | slice 5.8%, top 0.9% | scripts/check_vt.py on the routed slice and placed top (commit f888c92) |
+| partition utilization at RTL freeze | 66% | 28.7% (missed, see doc/design_review.rst row L2) | scripts/check_floorplan.py, run slice-16 |
+| flops behind clock gates | at least 95% | slice 99.94%, top 98.16% | scripts/check_gating.py on the synthesized netlists (commit f888c92) |
 | SRAM enabled only in a cycle that reads or writes it | always | model count met in 5 bench runs (RTL) | `make ce-check` |
-| idle standard-cell power | at most 15% of full load | 2.6% (top 10.0%, slices 0.6%) | scripts/power_workloads.py on the slice of 23:02 and the top at clock tree (estimate) |
-| 25% load standard-cell power | at most 40% of full load | 76%, measured on a bench load that was 50% (since corrected, not rerun) | scripts/power_workloads.py |
-| static IR drop at 1.25 x full load | top 2.25%, slice 0.75% | top 11.9% (VSS), slice 1.23% (VSS); estimate with SRAMs by the specification's figures | scripts/ir_map.py |
-| no control output unknown after reset (four-state) | none | none, on synthesized and layout netlists of both levels | scripts/four_state_sim.py |
-| flat timing across the hierarchy | no negative slack | -600 ps setup, -456 ps hold at SS (top unbalanced against the slices) | scripts/flat_timing.py |
+| idle standard-cell power | at most 15% of full load | 1.9% (top 7.3%, slices 0.5%) | scripts/power_workloads.py with the bench of a22846a, on the top routed at 03:54 with estimated wires and the slice of 04:01 |
+| 25% load standard-cell power | at most 40% of full load | 29.2% (top 32.1%, slices 28.4%) | as above |
+| static IR drop at 1.25 x full load | top 2.25%, slice 0.75% | top 9.7% (VSS), slice 1.32% (VSS); estimate with SRAMs by the specification's figures | scripts/ir_map.py on the power run above |
+| no control output unknown after reset (four-state) | none | none, on synthesized and layout netlists of both levels | scripts/four_state_sim.py (commit 926f6c8) |
+| flat timing across the hierarchy | no negative slack | FLAT | FLAT_RUN |
 
 ## What is closed and what is open
 
-Closed: the specification with its review table, the reference model, the RTL of both levels, the
-self-checking testbench (all runs pass in the sign-off bench and in the four-state simulator, mutants 30
-of 30 and 18 of 20 at the top), equivalence of the slice's routed netlist with the RTL, both levels placed
-at full size, and a routed slice with no router violation whose GDS passes DRC and LVS and whose
-whole sign-off run fails only on slack, port-register skew, one port buffer and the record.
+Closed: the specification with its review table, the reference model, the RTL of both levels (frozen),
+the self-checking testbench (all runs pass in the sign-off bench and in the four-state simulator,
+mutants 30 of 30 and 18 of 20 at the top), equivalence of both levels' last netlists with the RTL, both
+levels placed within the placed-timing target, and the slice routed and merged to GDS with its hand-off
+views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), meeting every sign-off check but IR.
 
-Open, each listed in `signoff/pending`: slice setup and hold after routing, the top's clock balance
-against the slices' insertion delay and its timing, the top's routing, the 66% partition utilization
-(the macros' pins need more free area than 66% leaves), macro keep-outs as instance halos, the top's
-equivalence proof (undecided on the routed netlist), the 25% load power and the IR drop, the whole sign-off run of the top, and the RTL freeze.
+Open, each listed in `signoff/pending`: the top's routed setup on the grant loop and its hold at the fast
+corner, its slew misses on a few long wires, the M4 spacing markers where the top's wires meet the slices'
+edges; the slice's static IR drop at full load; the 66% partition utilization (the macros' pins need more free area than 66%
+leaves); keep-outs around the slice's SRAM macros as halos or blockages; the balance of top scan chain 3;
+the IR drop against its 3% split; and the insertion delay figure of the port reference edge.
 
 ## Layout of the repository
 
@@ -83,8 +88,12 @@ macro-enable monitor, the layout flow of both levels through detailed routing, `
 each placed layout, the project's own checks (database, stage slack and router violations, floorplan and
 scan, SLVT share, clock gating, and the bad cases in `tests/run_cases.sh`), and the equivalence of the
 last netlist of each level with the RTL. A miss fails it unless `signoff/pending` lists it. From a clean
-clone it took 31 minutes on this machine (commits 2476a51 and c6c7e8b).
+clone it took 19 minutes on this machine (commit f888c92).
 
 Other targets: `make final-nhr_slice views-nhr_slice` builds the slice to GDS with its hand-off views
 (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/nhr_slice/`; `make route-koeiachain_nhr`
-builds the top through routing. A stage reruns only when the content of its inputs or settings changes.
+builds the top through routing, `make eco-koeiachain_nhr` adds the repair on the routed database and
+`make final-koeiachain_nhr` the fill, checks, extraction and the GDS merged with the slices' own.
+`make signoff` builds every level to GDS and runs the whole sign-off of the slice, then of the top, and
+the project's power, IR, four-state and flat timing scripts. A stage reruns only when the content of its
+inputs or settings changes.
