@@ -62,20 +62,23 @@ The insertion delay is filled in after clock tree synthesis of the top level.
 Hand-off views
 ==============
 
-``make views-koeiachain_nhr`` builds the views of the top level from a clean checkout under
-``build/koeiachain_nhr/views/``, and ``make views-nhr_slice`` those of the partition under
-``build/nhr_slice/views/``.
+``make final-koeiachain_nhr`` builds the top level from a clean checkout: GDS with the slices merged in,
+DEF, the final netlist and its extracted parasitics under ``build/koeiachain_nhr/final/``. ``make
+views-nhr_slice`` builds the views of the partition under ``build/nhr_slice/views/``. The constraints of
+both levels are ``constraints/LEVEL.MODE.sdc``. An abstract and timing views of the top level itself are
+not built yet.
 
-================ ==============================================================================
-View             Corners or modes
-================ ==============================================================================
-GDS              one, with the slices merged in
-LEF              abstract with the pins and the routing obstructions
-Liberty          SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
-netlist          final Verilog netlist, scan stitched
-SPEF             extracted parasitics of the final layout
-SDC              ``func`` and ``shift``
-================ ==============================================================================
+================ ================================= =============================================
+View             Top level                         Partition ``nhr_slice``
+================ ================================= =============================================
+GDS              one, with the slices merged in    one, SRAMs as abstracts
+LEF              not built                         abstract with the pins and obstructions
+Liberty          not built                         SS (0.63 V, 100 C), TT (0.7 V, 25 C),
+                                                   FF (0.77 V, 0 C), each written alone
+netlist          final, scan stitched              final, scan stitched
+SPEF             extracted, slow corner rules      extracted
+SDC              ``func`` and ``shift``            ``func`` and ``shift``
+================ ================================= =============================================
 
 The SRAM timing inside the Liberty views rests on typical-only macro models with a 10% derate, so
 the SRAM paths in these views are estimates.
@@ -87,13 +90,17 @@ VDD and VSS bumps alternate on a 50 um pitch over the whole outline on M9. M8 an
 only. The static drop limit is 3% per rail at 1.25 times full-load power, shared between the top
 and the slices.
 
-=============== ===============================================================
-Workload        Power at the typical corner
-=============== ===============================================================
-full load       to be measured (planning estimate about 0.8 W)
-25% load        to be measured
-idle            to be measured
-=============== ===============================================================
+=============== ============================= =================================================
+Workload        Standard cells, typical       With the SRAMs by the specification's figures
+=============== ============================= =================================================
+full load       254 mW                        about 661 mW
+25% load        74 mW (29.2% of full load)    not estimated
+idle            4.8 mW (1.9% of full load)    not estimated
+=============== ============================= =================================================
+
+These figures come from ``scripts/power_workloads.py`` with the bench of commit a22846a, on the top
+routed at 03:54 on 2026-12-24 with wires estimated from placement and the slice of 04:01. The SRAMs
+have typical-only views, so every figure that includes them is an estimate.
 
 Port-0 write pacing
 ===================

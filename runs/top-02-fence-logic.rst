@@ -20,13 +20,13 @@ Fixes, in that order:
   edge. The slices of the north half take their scan pins on the north edge, those of the south half on the south.
 - ``repair_timing -setup`` after the first legal placement.
 
-===========================  ======  =======
-figure                       before  after
-===========================  ======  =======
-placed WNS (ps)              -995    -121.6
-placed TNS (ps)              -119294 -716
-max legalizing move (um)     230     78
-===========================  ======  =======
+===========================  ========  =======
+figure                       before    after
+===========================  ========  =======
+placed WNS (ps)              -995      -121.6
+placed TNS (ps)              -119,294  -716
+max legalizing move (um)     230       78
+===========================  ========  =======
 
 The remaining misses ran from the reset synchronizer to ``res_valid`` (-121.6 ps) and ``ing_ready`` (-14 ps).
 That RTL gated ``res_valid`` with the synchronized reset after the result port register, so the reset crossed the

@@ -24,16 +24,16 @@ together, on the slice view of run slice-16 (insertion delay 413 ps).
 
 ``make final-koeiachain_nhr`` (commit 926f6c8, 4 threads), SS, functional mode:
 
-===========================================  ================  ================
-figure                                       run top-12        this run
-===========================================  ================  ================
-placed WNS / TNS (ps)                        -202.4 / -1,466   -9.5 / -21.7
-after the tree: WNS / TNS / hold (ps)        -609.7 / -174,649  -67.4 / -3,190 / +1.1
-register latency after the tree (ps)         1,121 to 1,412    about 800 to 940
-routed WNS / TNS / hold (ps)                 -443.4 / -679,061  -124.4 / -45,564 / -51.5
-after the ECO stage: WNS / TNS / hold (ps)   (no such stage)   -124.4 / -48,383 / -6.9
-router violations, wiring faults             0, 0              0, 0
-===========================================  ================  ================
+=========================================== ======================= =========================
+figure                                      run top-12              this run
+=========================================== ======================= =========================
+placed WNS / TNS (ps)                       -202.4 / -1,466         -9.5 / -21.7
+after the tree: WNS / TNS / hold (ps)       -609.7 / -174,649       -67.4 / -3,190 / +1.1
+register latency after the tree (ps)        1,121 to 1,412          about 800 to 940
+routed WNS / TNS / hold (ps)                -443.4 / -679,061       -124.4 / -45,564 / -51.5
+after the ECO stage: WNS / TNS / hold (ps)  (no such stage)         -124.4 / -48,383 / -6.9
+router violations, wiring faults            0, 0                    0, 0
+=========================================== ======================= =========================
 
 The worst routed ends are the grant loop from the ingress queues through the allocator into the
 dispatch request registers (-124 ps). It met at placement (+18 ps); after the tree it pays about 80 ps
