@@ -52,12 +52,14 @@ each port, with 8 ps of uncertainty.
 Corner      Insertion delay, ``clk`` pin to   Skew of the port registers
             reference edge
 =========== ================================= =====================================
-SS          to be measured                    to be measured
-TT          to be measured                    to be measured
-FF          to be measured                    to be measured
+SS          860 ps                            77 ps from the mean at the most
+TT          630 ps                            110 ps
+FF          493 ps                            120 ps
 =========== ================================= =====================================
 
-The insertion delay is filled in after clock tree synthesis of the top level.
+The figures are the mean clock arrival at the port registers and their largest distance from it, as
+the whole sign-off run top-signoff-03 measured them on the routed top (commit 139d3df). The tree is
+balanced at the slow corner, so the fast corners spread more; the limit of 33 ps is not met yet.
 
 Hand-off views
 ==============
