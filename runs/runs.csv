@@ -51,3 +51,4 @@ top-signoff-02,2026-12-24,koeiachain_nhr,sign-off (stopped after slack),-104.6,,
 top-14-clock-port-and-fast-hold,2026-12-24,koeiachain_nhr,final (after the ECO stage),-118.5,-33744,-22.2,0,0,,139d3df
 slice-signoff-04,2026-12-24,nhr_slice,sign-off (whole run),7.8,,9.4,0,0,3317,0aa57a9
 slice-signoff-05,2026-12-24,nhr_slice,sign-off (whole run),7.8,,9.4,0,0,3317,262ffbd
+top-signoff-03,2026-12-24,koeiachain_nhr,sign-off (whole run),-99.6,,-51.8,,6,8232,139d3df
