@@ -60,3 +60,7 @@ min = 127.0
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 22.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 208700.0
