@@ -128,7 +128,8 @@ set channel_x [expr {([lindex $column_a 2] + [lindex [region_box transport4] 0])
 set east_box [region_box result_row0]
 set east_x [expr {([lindex $east_box 0] + [lindex $east_box 2]) / 2}]
 
-# sinks of the top by fence, free ones by the nearest slice row of their column
+# sinks of the top by fence, free ones by the nearest slice row and by strip: the west strip, the row channels
+# of column A, the column channel and the east strip
 set groups [dict create]
 foreach iterm [$root getITerms] {
   if {![$iterm isInputSignal]} {
@@ -150,6 +151,8 @@ foreach iterm [$root getITerms] {
     set group [$region getName]
   } elseif {$x < [lindex $column_a 0]} {
     set group free_west$row
+  } elseif {$x < [lindex $column_a 2]} {
+    set group free_rows$row
   } elseif {$x < [lindex $east_box 0] - 2.0} {
     set group free_channel$row
   } else {
@@ -217,10 +220,12 @@ proc free_taps {groups} {
 }
 
 # register taps of a row: its transport fence and the free registers of that row, by column and strip
+# the registers in column A's row channels hang on column A's trunk, 50 um from them, where column B's is over
+# 100 um away: fed from the column channel they came 40 ps after the estimate (run top-15)
 proc register_loads {column row} {
   set s [expr {$column eq "a" ? $row : $row + 4}]
   switch $column {
-    a {return [concat [list [tap_pin transport$s]] [free_taps [list free_west$row]]]}
+    a {return [concat [list [tap_pin transport$s]] [free_taps [list free_west$row free_rows$row]]]}
     b {return [concat [list [tap_pin transport$s]] [free_taps [list free_channel$row]]]}
     e {return [concat [list [tap_pin result_row$row]] [free_taps [list free_east$row]]]}
   }
