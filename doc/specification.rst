@@ -433,15 +433,18 @@ slice's registers (pin arrival plus the view's insertion delay). Since the slice
 earlier than the trunk reaches them, that arrival sets the top's latency, about 860 ps at SS (run
 top-13).
 
-The SRAM clock pins are given about 60 ps of early skew against the registers that drive them. The
-macro model needs 50 ps of hold on each input, 55 ps with the 10% derate of its typical-only view,
-and the hold uncertainty adds 8 ps. With the macro clock 60 ps early, that requirement is met by
-the clock-to-output of the launching flop alone, without delay cells on the 1,410 macro inputs of a
-slice (6 x 74 on the 256x64 macros and 7 x 138 on the 256x128 macros). The early clock moves time
-from the address paths, which carry only a mux, to the read paths. After a macro read, the
-clock-to-output of 218 ps (240 ps derated) then ends about 180 ps after the mean clock, which
-leaves about 465 ps for the bank mux and the data register. The macro figures come from the
-typical-only views and are estimates.
+The SRAM clock pins hang on the slice's register tree and are clocked with the registers that drive
+them. No early skew is built: on the final slice layout (run slice-signoff-05) the macros' clock pins
+arrive at 436 ps at SS (428 to 442 ps) against a register mean of 438 ps, and at 239 ps at FF against
+240 ps. The macro model needs 50 ps of hold on each input, 55 ps with the 10% derate of its
+typical-only view, and the hold uncertainty adds 8 ps. That requirement is met by the clock-to-output
+of the launching flop, the inverter behind its QN output and, where these fall short, hold buffers
+that the slice's hold repair inserts with a 10 ps margin. 291 of the 1,410 macro inputs of a slice
+(6 x 74 on the 256x64 macros and 7 x 138 on the 256x128 macros) are driven through such a buffer.
+The worst hold slack at a macro input is 89 ps at SS and 21 ps at FF, from the slice's extracted
+parasitics. After a macro read, the clock-to-output of 218 ps (240 ps derated) leaves about 400 ps
+for the bank mux and the data register. The macro figures come from the typical-only views and are
+estimates.
 
 Scan
 ====
