@@ -15,6 +15,7 @@ module nhr_tb;
   localparam int LATENCY_SLOT = 17;
   localparam int LATENCY_LIMIT = 22;
   localparam int PRINT_LIMIT = 40;
+  localparam int RESET_EDGES = 4;
 
   typedef struct {
     int group;
@@ -118,12 +119,17 @@ module nhr_tb;
   bit require_full_stack = 0;
   int short_stacks = 0;
   int uncertain_results = 0;
+  bit tables_undefined = 0;
+  int undefined_results = 0;
+  int open_outcome = -1;
 
   // expected chip enables, read by the enable monitor
   bit ce_window = 0;
   bit ce_exact = 1;
   logic [MACROS-1:0] ce_ring [STAGES][SLICES];
   longint ce_expected [SLICES][MACROS];
+  logic [MACROS-1:0] ce_now [SLICES];
+  bit traffic_window = 0;
   bit bench_done = 0;
 
   // clock
@@ -218,6 +224,7 @@ module nhr_tb;
       if (ce_window)
         for (int m = 0; m < MACROS; m++)
           ce_expected[s][m] += ce_ring[index][s][m];
+      ce_now[s] = ce_window ? ce_ring[index][s] : '0;
       ce_ring[index][s] = '0;
     end
   endfunction
@@ -327,6 +334,7 @@ module nhr_tb;
               $display("reset: the word from the slot %0d cycles after rst_n fell was %s", open_offset,
                        as_applied ? "applied" : "dropped");
               model.settle(as_applied);
+              open_outcome = as_applied;
             end
           end else if (expected.certain) begin
             mismatch = seen !== expected.data;
@@ -389,9 +397,11 @@ module nhr_tb;
             ce_exact = 0;
         end
       end
-      if (!expected.complete)
+      if (!expected.complete && tables_undefined)
+        undefined_results++;
+      else if (!expected.complete)
         fail($sformatf("bench: %s reads a table word that was never written", lookup_text(granted[s])));
-      if (!expected.certain)
+      else if (!expected.certain)
         uncertain_results++;
       if (!expected.enables_certain)
         ce_exact = 0;
@@ -849,6 +859,7 @@ module nhr_tb;
     used_before = slots_used;
     lowest = 1 << 30;
     frames = 12;
+    traffic_window = 1;
     for (int f = 0; f < frames; f++) begin
       foreach (frame_results[s])
         frame_results[s] = 0;
@@ -866,6 +877,7 @@ module nhr_tb;
         if (frame_results[s] < lowest)
           lowest = frame_results[s];
     end
+    traffic_window = 0;
     if (slots_used - used_before != slots_seen - slots_before)
       fail($sformatf("workload used %0d of %0d write slots", slots_used - used_before, slots_seen - slots_before));
     if (short_stacks != 0)
@@ -888,6 +900,7 @@ module nhr_tb;
 
     // a quarter of the eight slices' rate is two lookups a cycle, so each port offers one in eight
     set_load(13);
+    traffic_window = 1;
     for (int c = 0; c < 14 * FRAME; c++) begin
       if (feed.size() == 0 && c % (4 * FRAME) == 0) begin
         feed_rewrite(load_rewrite(rewrites));
@@ -895,6 +908,7 @@ module nhr_tb;
       end
       step();
     end
+    traffic_window = 0;
     if (short_stacks != 0)
       fail($sformatf("bench: %0d load25 lookups were not expanded to %0d words", short_stacks, STACK_WORDS));
     require_full_stack = 0;
@@ -1688,78 +1702,270 @@ module nhr_tb;
         end
   endtask
 
+  // accesses offered while the design is in reset, all taken in the first cycle after it. port 0 drops what it
+  // offers, which ing_ready low allows, and offers the given descriptor instead, mostly a table write
+  task automatic offer_during_reset(int group, logic [DESC_W-1:0] write);
+    if (!awaiting_restart || ready_seen !== '0)
+      fail("bench: accesses for the first cycle must be offered while ing_ready is low");
+    offer_valid[0] = 0;
+    script[0].push_front(write);
+    for (int p = 1; p < PORTS; p++)
+      if (!offer_valid[p] && script[p].size() == 0)
+        send(p, lookup_descriptor(GROUP_W'(group), 16'(generator.word())));
+  endtask
+
+  task automatic check_first_cycle(logic [DESC_W-1:0] write);
+    logic [TAG_W-1:0] first_tags [$];
+    for (int p = 1; p < PORTS; p++)
+      if (accepted_now[p] && accepted_desc[p][D_KIND_HI:D_KIND_LO] == KIND_LOOKUP)
+        first_tags.push_back(accepted_desc[p][D_TAG_HI:D_TAG_LO]);
+    if (first_tags.size() != PORTS - 1)
+      fail($sformatf("first cycle after reset: %0d lookups taken on ports 1 to 15", first_tags.size()));
+    if (write[D_KIND_HI:D_KIND_LO] == KIND_LOOKUP) begin
+      write[D_TAG_HI:D_TAG_LO] = accepted_desc[0][D_TAG_HI:D_TAG_LO];
+      first_tags.push_back(write[D_TAG_HI:D_TAG_LO]);
+    end
+    if (!accepted_now[0] || accepted_desc[0] !== write)
+      fail("first cycle after reset: port 0 did not take its descriptor");
+    for (int c = 0; c < 3 * LATENCY_SLOT; c++) begin
+      step();
+      for (int s = 0; s < SLICES; s++)
+        if (res_valid[s] === 1'b1)
+          foreach (first_tags[i])
+            if (first_tags[i] == res_data[RES_W * s + RES_TAG_LO +: TAG_W])
+              first_tags.delete(i);
+    end
+    if (first_tags.size() != 0)
+      fail($sformatf("%0d lookups taken in the first cycle after reset did not return", first_tags.size()));
+  endtask
+
+  // rst_n low for the given number of rising edges, then a lookup on every port and a write on port 0 in the
+  // first cycle after the internal reset. three edges stand for a synchronizer that resolves the first low
+  // edge as high, which leaves the internal reset at its minimum of three cycles
+  task automatic reset_with_access(int low_cycles, int group, logic [DESC_W-1:0] write);
+    pulse_reset(random_phase(), low_cycles);
+    offer_during_reset(group, write);
+    wait_running();
+    check_first_cycle(write);
+  endtask
+
+  task automatic settle_idle();
+    int waited;
+    set_load(0);
+    waited = 0;
+    while ((pending_results != 0 || !ingress.empty() || offer_valid != '0 || script_busy() || writes_pending()) &&
+           waited < 4000) begin
+      step();
+      waited++;
+    end
+    if (waited == 4000)
+      fail("bench: design did not go idle");
+    step(STAGES);
+  endtask
+
+  // tables kept over reset, a first-cycle write applied in the next slot: lookups on every slice after it
+  task automatic lookups_past_slot();
+    longint earlier [SLICES];
+    foreach (earlier[s])
+      earlier[s] = results_per_slice[s];
+    set_load(100);
+    load_percent[0] = 0;
+    while (ingress.frame != 8)
+      step();
+    step(2 * LATENCY_SLOT);
+    set_load(0);
+    foreach (earlier[s])
+      if (results_per_slice[s] == earlier[s])
+        fail($sformatf("bench: slice %0d returned no result after the reset", s));
+  endtask
+
+  // power-up: rst_n low for the minimum of four rising edges from whatever the registers hold. tables are
+  // undefined, so the first lookups are checked by tag and port, and the write taken with them makes a group
+  // whose lookups are checked in full once its other tables are written
+  task automatic test_start();
+    localparam int GROUP_FIRST = 'h2A7;
+    localparam int GROUP_SECOND = 'h0D3;
+    localparam int ADJACENCY = 'h0C1;
+    localparam int TUNNEL = 'h3C;
+    localparam int LIST = 'h1E2;
+    localparam int EXPANSION = 'h71;
+    logic [DESC_W-1:0] write;
+    logic [255:0] list;
+    logic [63:0] entry;
+
+    tables_undefined = 1;
+    write = write_descriptor(TBL_NHG, 10'(GROUP_FIRST), 2'd0, nhg_entry(1, 1, LIST, 6, 2, 1, TUNNEL, 3, ADJACENCY, 1));
+    step(RESET_EDGES);
+    for (int p = 1; p < PORTS; p++)
+      send(p, lookup_descriptor(GROUP_W'(generator.below(1024)), 16'(generator.word())));
+    send(0, write);
+    #(0.3 * period_ns);
+    rst_n = 1;
+    reset_rise = cycle;
+    wait_running();
+    check_first_cycle(write);
+    tables_undefined = 0;
+    if (undefined_results != PORTS - 1)
+      fail($sformatf("bench: %0d first lookups read undefined tables, expected %0d", undefined_results, PORTS - 1));
+
+    // the rest of both groups
+    list = random_words();
+    list[WORD_W * 2 +: WORD_W] = binding_word(EXPANSION, 5, 20'(generator.word()));
+    write_adjacency(ADJACENCY, random_double());
+    write_tunnel(TUNNEL, random_quad());
+    write_list(LIST, list);
+    write_expansion(EXPANSION, random_words());
+    write_nhg(GROUP_SECOND, nhg_entry(1, 0, LIST, 8, 0, 0, TUNNEL, 4, ADJACENCY, 1));
+    wait_applied();
+    add_target(GROUP_FIRST);
+    add_target(GROUP_SECOND);
+    lookups_past_slot();
+
+    // the minimum reset with the design idle, then an adjacency write with the first lookups
+    settle_idle();
+    reset_with_access(RESET_EDGES, GROUP_FIRST, write_descriptor(TBL_ADJ, 10'(ADJACENCY), 2'd0, random_double()));
+    lookups_past_slot();
+
+    // the shortest internal reset with the design idle, then an nhg write
+    settle_idle();
+    entry = model.memory[GROUP_SECOND / ROWS][GROUP_SECOND % ROWS][63:0];
+    entry[N_SRV6] = ~entry[N_SRV6];
+    reset_with_access(RESET_EDGES - 1, GROUP_SECOND, write_descriptor(TBL_NHG, 10'(GROUP_SECOND), 2'd0, entry));
+    lookups_past_slot();
+    if (resets != 2)
+      fail($sformatf("bench: %0d resets after power-up, expected 2", resets));
+  endtask
+
+  // rst_n falls from SLOT_BEFORE cycles before the write slot to SLOT_AFTER cycles after it. that spans the
+  // slot, the dispatch and transport registers and the apply stage of every table
+  localparam int SLOT_BEFORE = 3;
+  localparam int SLOT_AFTER = 6;
+  localparam int SLOT_KINDS = 5;
+
+  string kind_name [SLOT_KINDS] = '{"nhg", "list", "tunnel", "adjacency", "expansion"};
+
   task automatic test_reset();
     localparam int GROUP = 'h123;
     localparam int MISS_GROUP = 'h2F1;
+    localparam int TUNNEL = 'h40;
+    localparam int LIST = 'h050;
+    localparam int EXPANSION = 'h2E;
+    localparam int ADJACENCY = 9;
     rewrite_t jobs [$];
     int job;
-    logic [TAG_W-1:0] first_tags [$];
-    logic [127:0] nhg_mask;
+    logic [255:0] list;
+    logic [63:0] entry;
+    logic [127:0] value;
+    logic [127:0] current;
+    logic [DESC_W-1:0] halves [$];
+    int unsigned discarded;
 
     initial_reset();
-    write_adjacency(9, random_double());
-    write_tunnel('h40, random_quad());
-    write_half(TBL_LIST, 'h050, 0, random_quad());
-    write_nhg(GROUP, nhg_entry(1, 0, 'h050, 4, 0, 0, 'h40, 4, 9, 1));
+    list = random_words();
+    list[WORD_W * 1 +: WORD_W] = binding_word(EXPANSION, 6, 20'(generator.word()));
+    entry = nhg_entry(1, 0, LIST, 6, 1, 1, TUNNEL, 2, ADJACENCY, 1);
+    write_adjacency(ADJACENCY, random_double());
+    write_tunnel(TUNNEL, random_quad());
+    write_list(LIST, list);
+    write_expansion(EXPANSION, random_words());
+    write_nhg(GROUP, entry);
     write_nhg(MISS_GROUP, '0);
     wait_applied();
     add_target(GROUP);
     add_target(MISS_GROUP);
-    nhg_mask = '1;
-    nhg_mask[N_SRV6] = 0;
-    jobs.push_back(rewrite_job(TBL_TUN, 'h40));
-    jobs.push_back(rewrite_job(TBL_NHG, GROUP, 0, nhg_mask, 128'(nhg_entry(1, 0, 'h050, 4, 0, 0, 'h40, 4, 9, 1))));
-    jobs.push_back(rewrite_job(TBL_LIST, 'h050, 0));
-    jobs.push_back(rewrite_job(TBL_ADJ, 9));
+    jobs.push_back(rewrite_job(TBL_TUN, TUNNEL));
+    jobs.push_back(rewrite_job(TBL_NHG, GROUP, 0, ~(128'(1) << N_SRV6), 128'(entry)));
+    jobs.push_back(rewrite_job(TBL_LIST, LIST, 1));
+    jobs.push_back(rewrite_job(TBL_ADJ, ADJACENCY));
+    jobs.push_back(rewrite_job(TBL_EXP, EXPANSION, 0));
     job = 0;
-    set_load(100);
 
-    for (int r = 0; r < 8; r++) begin
-      int offset;
-      // a random time, during a write pair, and around the write slot
-      case (r)
-        0: step(40 + generator.below(100));
-        1: begin
-          send(0, write_descriptor(TBL_TUN, 10'h40, 2'd0, random_double()));
-          while (script[0].size() > 0 || offer_valid[0])
-            step();
-        end
-        default: begin
-          offset = r - 6;
-          while (feed.size() < 6) begin
-            feed_rewrite(jobs[job]);
-            job = (job + 1) % jobs.size();
-          end
-          step(40);
-          wait_frame((FRAME - 3 - offset) % FRAME);
-        end
-      endcase
-      pulse_reset(random_phase());
-      if (r == 1)
-        send(0, write_descriptor(TBL_TUN, 10'h40, 2'd1, random_double()));
-      wait_running();
-      first_tags.delete();
-      for (int p = 0; p < PORTS; p++)
-        if (accepted_now[p] && accepted_desc[p][D_KIND_HI:D_KIND_LO] == KIND_LOOKUP)
-          first_tags.push_back(accepted_desc[p][D_TAG_HI:D_TAG_LO]);
-      if (first_tags.size() != PORTS - (accepted_now[0] && accepted_desc[0][D_KIND_HI:D_KIND_LO] != KIND_LOOKUP))
-        fail($sformatf("first cycle after reset accepted %0d lookups", first_tags.size()));
-      for (int c = 0; c < 3 * LATENCY_SLOT; c++) begin
-        step();
-        for (int s = 0; s < SLICES; s++)
-          if (res_valid[s] === 1'b1)
-            foreach (first_tags[i])
-              if (first_tags[i] == res_data[RES_W * s + RES_TAG_LO +: TAG_W])
-                first_tags.delete(i);
-      end
-      if (first_tags.size() != 0)
-        fail($sformatf("%0d lookups accepted in the first cycle after reset did not return", first_tags.size()));
-      if (feed.size() < 4) begin
+    // the minimum reset at random times in traffic with writes pending, and once the shortest internal reset
+    set_load(100);
+    for (int r = 0; r < 4; r++) begin
+      while (feed.size() < 6) begin
         feed_rewrite(jobs[job]);
         job = (job + 1) % jobs.size();
       end
+      step(40 + generator.below(100));
+      reset_with_access(r == 3 ? RESET_EDGES - 1 : RESET_EDGES, GROUP,
+                        write_descriptor(TBL_ADJ, 10'(ADJACENCY), 2'd0, random_double()));
       step(100 + generator.below(60));
     end
+
+    // reset between the halves of a tunnel write: the odd half taken in the first cycle after it is discarded
+    feed.delete();
+    send(0, write_descriptor(TBL_TUN, 10'(TUNNEL), 2'd0, random_double()));
+    while (script[0].size() > 0 || offer_valid[0])
+      step();
+    discarded = model.descriptors_discarded;
+    reset_with_access(RESET_EDGES, GROUP, write_descriptor(TBL_TUN, 10'(TUNNEL), 2'd1, random_double()));
+    if (model.descriptors_discarded == discarded)
+      fail("bench: the odd half after the reset was not discarded by the model");
+    step(100);
+
+    // a word of each table, reset in each cycle around its slot. lookups on every slice then see it applied or
+    // dropped alike
+    for (int kind = 0; kind < SLOT_KINDS; kind++)
+      for (int offset = -SLOT_BEFORE; offset <= SLOT_AFTER; offset++) begin
+        longint earlier [SLICES];
+        if (ingress.frame > FRAME - 32)
+          wait_frame(8);
+        load_percent[0] = 0;
+        value = random_quad();
+        halves.delete();
+        case (kind)
+          0: begin
+            current = model.memory[GROUP / ROWS][GROUP % ROWS];
+            value = current;
+            value[N_SRV6] = ~current[N_SRV6];
+            halves.push_back(write_descriptor(TBL_NHG, 10'(GROUP), 2'd0, value[63:0]));
+          end
+          1: begin
+            current = model.memory[int'(SEL_LIST0) + 2 * (LIST / ROWS) + 1][LIST % ROWS];
+            value[0] = ~current[0];
+            halves.push_back(write_descriptor(TBL_LIST, 10'(LIST), 2'd2, value[63:0]));
+            halves.push_back(write_descriptor(TBL_LIST, 10'(LIST), 2'd3, value[127:64]));
+          end
+          2: begin
+            current = model.memory[int'(SEL_TUN)][TUNNEL];
+            value[0] = ~current[0];
+            halves.push_back(write_descriptor(TBL_TUN, 10'(TUNNEL), 2'd0, value[63:0]));
+            halves.push_back(write_descriptor(TBL_TUN, 10'(TUNNEL), 2'd1, value[127:64]));
+          end
+          3: begin
+            current = model.memory[int'(SEL_ADJ0) + ADJACENCY / ROWS][ADJACENCY % ROWS];
+            value[0] = ~current[0];
+            halves.push_back(write_descriptor(TBL_ADJ, 10'(ADJACENCY), 2'd0, value[63:0]));
+          end
+          default: begin
+            current = model.memory[int'(SEL_EXP_LO)][EXPANSION];
+            value[0] = ~current[0];
+            halves.push_back(write_descriptor(TBL_EXP, 10'(EXPANSION), 2'd0, value[63:0]));
+            halves.push_back(write_descriptor(TBL_EXP, 10'(EXPANSION), 2'd1, value[127:64]));
+          end
+        endcase
+        foreach (halves[i])
+          send(0, halves[i]);
+        while (script[0].size() > 0 || offer_valid[0] || model.accepted_valid || model.input_valid)
+          step();
+        if (model.buffer.size() != 1 || ingress.frame > FRAME - SLOT_BEFORE - 2)
+          fail($sformatf("bench: %0d words in the buffer at frame %0d, expected one well before the slot",
+                         model.buffer.size(), ingress.frame));
+        wait_frame((FRAME + offset) % FRAME);
+        open_outcome = -1;
+        reset_with_access(RESET_EDGES, GROUP, lookup_descriptor(GROUP_W'(MISS_GROUP), 16'(generator.word())));
+        foreach (earlier[s])
+          earlier[s] = results_per_slice[s];
+        step(2 * LATENCY_SLOT);
+        if (model.open_valid)
+          fail($sformatf("bench: no lookup told whether the %s word was applied", kind_name[kind]));
+        foreach (earlier[s])
+          if (results_per_slice[s] == earlier[s])
+            fail($sformatf("bench: slice %0d returned no result after the reset", s));
+        $display("reset: %s word, rst_n fell in slot cycle S%s%0d, %s", kind_name[kind], offset < 0 ? "" : "+", offset,
+                 open_outcome < 0 ? "dropped from the buffer" : open_outcome == 1 ? "applied" : "dropped");
+      end
   endtask
 
   // random mix: the generator keeps every reference of an entry written before the entry itself
@@ -1987,7 +2193,7 @@ module nhr_tb;
       expect_optional[i][s] = 0;
     end
 
-    if (test_name == "resolve")
+    if (test_name == "resolve" || test_name == "reset")
       watchdog_cycles = 40000;
     case (test_name)
       "workload": test_workload();
@@ -1999,6 +2205,7 @@ module nhr_tb;
       "resolve": test_resolve();
       "fairness": test_fairness();
       "reset": test_reset();
+      "start": test_start();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2012,6 +2219,9 @@ module nhr_tb;
              model.words_assembled, model.words_applied, model.descriptors_discarded);
     $display("test %s: %0d results checked by tag and port only, after a reset left a table word undecided",
              test_name, uncertain_results);
+    if (undefined_results != 0)
+      $display("test %s: %0d results checked by tag and port only, read from tables not yet written", test_name,
+               undefined_results);
     bench_done = 1;
     if (errors == 0) begin
       $display("BENCH PASS");
