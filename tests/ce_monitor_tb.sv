@@ -139,48 +139,86 @@ module nhr_ce_tb;
   };
 
   longint seen [SLICES][MACROS];
+  longint seen_traffic [SLICES][MACROS];
+  longint traffic_cycles = 0;
   longint unknown = 0;
+  longint violations = 0;
+  longint missed = 0;
+  longint cycles = 0;
 
   initial
-    foreach (seen[s, m])
+    foreach (seen[s, m]) begin
       seen[s][m] = 0;
+      seen_traffic[s][m] = 0;
+    end
 
-  // counted in mid-cycle, only while the bench can predict every enable
+  // compared in mid-cycle with the bench's enables for the cycle, only while it can predict every one
   always @(negedge u_tb.clk)
-    if (u_tb.ce_window)
+    if (u_tb.ce_window) begin
+      cycles++;
+      if (u_tb.traffic_window)
+        traffic_cycles++;
       for (int s = 0; s < SLICES; s++)
         for (int m = 0; m < MACROS; m++) begin
-          if (enable[s][m] === 1'b1)
+          if (enable[s][m] === 1'b1) begin
             seen[s][m]++;
-          else if (enable[s][m] !== 1'b0)
+            if (u_tb.traffic_window)
+              seen_traffic[s][m]++;
+            if (u_tb.ce_now[s][m] !== 1'b1) begin
+              violations++;
+              if (violations <= 10)
+                $display("CE cycle %0d slice %0d macro %0d enabled with no read or write", u_tb.cycle, s, m);
+            end
+          end else if (enable[s][m] === 1'b0) begin
+            if (u_tb.ce_now[s][m] === 1'b1)
+              missed++;
+          end else begin
             unknown++;
+          end
         end
+    end
+
+  function automatic longint enabled(bit traffic, int first, int last);
+    longint total;
+    total = 0;
+    for (int s = 0; s < SLICES; s++)
+      for (int m = first; m <= last; m++)
+        total += traffic ? seen_traffic[s][m] : seen[s][m];
+    return total;
+  endfunction
+
+  function automatic string kinds(bit traffic);
+    return $sformatf("nhg %0d list %0d expansion %0d tunnel %0d adjacency %0d (256x64 %0d, 256x128 %0d)",
+                     enabled(traffic, 0, 3), enabled(traffic, 4, 7), enabled(traffic, 8, 9), enabled(traffic, 10, 10),
+                     enabled(traffic, 11, 12), enabled(traffic, 0, 3) + enabled(traffic, 11, 12),
+                     enabled(traffic, 4, 10));
+  endfunction
 
   final begin
     int differences;
-    longint total;
     differences = 0;
-    total = 0;
     for (int s = 0; s < SLICES; s++)
-      for (int m = 0; m < MACROS; m++) begin
-        total += seen[s][m];
+      for (int m = 0; m < MACROS; m++)
         if (seen[s][m] != u_tb.ce_expected[s][m]) begin
           $display("CE slice %0d macro %0d: %0d cycles enabled, %0d expected", s, m, seen[s][m],
                    u_tb.ce_expected[s][m]);
           differences++;
         end
-      end
-    $display("CE %0d macro cycles enabled in the counted window", total);
+    $display("CE FIGURES test=%s: %0d cycles x %0d slices, enabled macro cycles %s, violations %0d, missed %0d",
+             u_tb.test_name, cycles, SLICES, kinds(0), violations, missed);
+    if (traffic_cycles != 0)
+      $display("CE FIGURES test=%s traffic frames: %0d cycles x %0d slices, enabled macro cycles %s", u_tb.test_name,
+               traffic_cycles, SLICES, kinds(1));
     if (unknown != 0)
       $display("CE %0d enable samples unknown", unknown);
     if (!u_tb.ce_exact)
       $display("CE expected counts are not exact: lookups read entries that a reset left undecided");
     if (!u_tb.bench_done)
       $display("CE bench did not finish");
-    if (differences == 0 && unknown == 0 && u_tb.ce_exact && u_tb.bench_done) begin
+    if (differences == 0 && violations == 0 && missed == 0 && unknown == 0 && u_tb.ce_exact && u_tb.bench_done) begin
       $display("CE PASS");
     end else begin
-      $display("CE FAIL: %0d differences", differences);
+      $display("CE FAIL: %0d differences, %0d violations, %0d missed", differences, violations, missed);
       $error("chip enable counts differ");
     end
   end
