@@ -10,10 +10,13 @@ from check_scan_sim import model_files
 from power_workloads import Failure, latest_top_def, run, stop, write_netlist
 
 USAGE = """four_state_sim.py [--work DIR] [LEVEL NETLIST [SLICE_NETLIST]]
+       four_state_sim.py --rtl [--files FILE_LIST] [--work DIR]
 Simulates a netlist in four states from an unknown start, holds rst_n low for the specification's minimum of
 four clock edges, sends lookups, and fails if a control output is unknown in any cycle after rst_n rises or if a
 lookup is lost. Without arguments it runs the synthesized and routed slice netlists and both top netlists, each
-top with the slice netlist of the same stage."""
+top with the slice netlist of the same stage, after the RTL runs.
+With --rtl it runs the bench on the RTL of FILE_LIST instead: the start and reset runs in four states, and the
+start run from random register contents, drawn in turn for the top and its submodules and for the slices alone."""
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -31,6 +34,12 @@ SLICE_DEF = "build/nhr_slice/final/nhr_slice.def"
 SLICE_SYNTH = "build/nhr_slice/synth/nhr_slice.v"
 TOP_SYNTH = "build/koeiachain_nhr/synth/koeiachain_nhr.v"
 SLICE_LEF = "build/nhr_slice/views/nhr_slice.lef"
+
+# bench runs on the RTL: the run, and the module whose registers start from random contents (none: unknown)
+BENCH_FILES = "tb/files.f"
+RANDOM_SEEDS = (1, 2, 3)
+RTL_RUNS = [("start", None, 1), ("reset", None, 1)] + [
+    ("start", module, seed) for module in ("koeiachain_nhr", "nhr_slice") for seed in RANDOM_SEEDS]
 
 
 def declaration(netlist, port):
@@ -219,6 +228,42 @@ def check_case(name, level, netlist_path, slice_path, lefs, work, timeout, item)
          f"{counts['results']}_of_{counts['accepted']}", "every_lookup_returned")
 
 
+def check_rtl(file_list, work, timeout, item):
+    folder = os.path.join(work, "rtl")
+    os.makedirs(folder, exist_ok=True)
+    if not os.path.isfile(os.path.join(REPOSITORY, file_list)):
+        raise reader.ReadError(f"{file_list}: no such file")
+    period = f"+period_ns={PERIOD_NS}"
+    for test, module, seed in RTL_RUNS:
+        name = f"rtl.{test}." + (f"random.{module}.{seed}" if module else "four_state")
+        log = os.path.join(folder, name + ".log")
+        if os.path.exists(log):
+            os.remove(log)
+        if module:
+            # the make include must name the simulator's option for a random start
+            call = (f"$(if $(value sim_run_random),,$(error tools/tools.mk defines no sim_run_random))"
+                    f"$(call sim_run_random,{file_list},nhr_tb,{seed},{module},+test={test} {period},{log})")
+        else:
+            call = f"$(call sim_run_with,{file_list},,nhr_tb,{seed},+test={test} {period},{log})"
+        print(f"simulating {name}")
+        problem = run(["make", "--no-print-directory", "-s", "-f", "tools/tools.mk", "-f", "-", "rtl_run"],
+                      log + ".make", timeout=timeout, stdin_text=f"rtl_run:\n\t{call}\n")
+        last = ""
+        errors = 0
+        if os.path.exists(log):
+            with reader.open_text(log) as stream:
+                for line in stream:
+                    if line.strip():
+                        last = line.strip()
+                    if line.startswith("BENCH ERROR"):
+                        errors += 1
+        passed = problem is None and last == "BENCH PASS"
+        value = "BENCH_PASS" if passed else f"{problem or 'exit_0'},{errors}_bench_errors"
+        if not os.path.exists(log):
+            value = f"{problem},no_log_see_{os.path.basename(log)}.make"
+        item(passed, name, value, "BENCH_PASS")
+
+
 def main(arguments):
     parser = argparse.ArgumentParser(usage=USAGE)
     parser.add_argument("level", nargs="?", choices=sorted(CONTROL_OUTPUTS))
@@ -229,6 +274,8 @@ def main(arguments):
     parser.add_argument("--slice-def", default=SLICE_DEF)
     parser.add_argument("--slice-lef", default=SLICE_LEF)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--rtl", action="store_true")
+    parser.add_argument("--files", default=BENCH_FILES)
     options = parser.parse_args(arguments)
     signal.signal(signal.SIGTERM, stop)
     work = os.path.abspath(options.work)
@@ -245,8 +292,12 @@ def main(arguments):
 
     try:
         os.makedirs(work, exist_ok=True)
+        if options.rtl or not options.level:
+            check_rtl(options.files, work, options.timeout, item)
         lefs = reader.platform_lefs() + [options.slice_lef]
-        if options.level:
+        if options.rtl:
+            cases = []
+        elif options.level:
             if not options.netlist:
                 raise reader.ReadError("a level needs its netlist")
             cases = [(options.level, options.level, options.netlist, options.slice_netlist)]

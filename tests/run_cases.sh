@@ -57,6 +57,46 @@ expect_failure "unknown.nhr_slice.res_valid results.nhr_slice" \
 # macro enables against the model, on a slice whose tunnel enable ignores the lookup valid bit
 expect_failure "ce.load25" bash tests/ce_bad_case.sh
 
+# reset and start runs of the bench on the rtl with one planted fault. each named run must fail on bench errors,
+# not on a simulation that could not start
+rtl_case() {
+  local name=$1 file=$2 items=$3
+  local work=build/cases/rtl_$name
+  rm -rf $work
+  mkdir -p $work
+  cp -r rtl $work/
+  sed -f $cases/$name.sed $file > $work/$file
+  if cmp -s $file $work/$file; then
+    echo "WRONG: the planted change $name did not apply to $file"
+    wrong=$((wrong + 1))
+    return
+  fi
+  sed "s|^rtl/|$work/rtl/|" tb/files.f > $work/files.f
+  local output status missing=""
+  output=$(scripts/four_state_sim.py --rtl --files $work/files.f --work $work/sim 2>&1)
+  status=$?
+  for item in $items; do
+    grep -q "^FAIL $item exit_[0-9]*,[1-9][0-9]*_bench_errors " <<< "$output" || missing="$missing $item"
+  done
+  if [ "$status" -ne 0 ] && [ -z "$missing" ]; then
+    echo "failed as expected: rtl with $name ($items)"
+  else
+    echo "WRONG: rtl with $name exited $status, bench failures missing:${missing:- none}"
+    wrong=$((wrong + 1))
+  fi
+}
+
+# the write assembler leaves reset a cycle after port 0 is ready, so the first write is lost
+rtl_case reset_first_write rtl/top/koeiachain_nhr.sv "rtl.start.four_state rtl.reset.four_state"
+# the slices enter reset a cycle later, which only the shortest internal reset exposes
+rtl_case reset_slice_late rtl/top/nhr_transport.sv "rtl.reset.four_state"
+# slice 7 enters reset a cycle after the others, so a word near its slot is applied there alone
+rtl_case reset_slice7_late rtl/top/koeiachain_nhr.sv "rtl.reset.four_state"
+# buffer pointers without reset agree only from a start of zeros
+rtl_case start_buffer_pointers rtl/top/nhr_write_buffer.sv "rtl.start.four_state rtl.start.random.koeiachain_nhr.1"
+# a slice valid bit that holds through reset is seen only from a start of ones
+rtl_case start_slice_valid rtl/slice/nhr_slice_nhg_level.sv "rtl.start.four_state rtl.start.random.nhr_slice.1"
+
 if [ "$wrong" -ne 0 ]; then
   echo "run_cases: $wrong cases did not fail as expected"
   exit 1

@@ -1,0 +1,1 @@
+/u_write_assembler (/,/);/s/\.rst_n(core_rst_n)/.rst_n(slice_rst_n[0])/
