@@ -62,7 +62,9 @@ named by their ``test`` plusarg.
      - high
      - ``ing_ready`` is low in each cycle of the internal reset, the first included, and
        descriptors in flight are dropped as stated (interface, Reset).
-     - ``test=reset``
+     - ``test=reset`` (the minimum reset in traffic, between the halves of a write and in each cycle
+       around a write slot, each followed by a lookup on every port and a table write in the first
+       cycle), ``test=start`` (the same after power-up and after an idle reset)
    * - R6
      - The enable of the root gate was an OR of valid bits that only the gate could clock to their
        reset value. A four-state netlist that starts unknown keeps the gate unknown, and
@@ -119,7 +121,7 @@ named by their ``test`` plusarg.
      - The pairing rule holds one even half, completes it only with the matching odd part and
        discards it on any other write or on reset. A half holds no buffer place (interface,
        Table-write pairing).
-     - ``test=pairing``
+     - ``test=pairing``, ``test=reset`` (reset between the halves of a tunnel write)
    * - S3
      - The port budgets left out the clock insertion delay. A neighbouring block that times its
        path from the ``clk`` pin sees 300 ps plus the clock-to-output plus the insertion delay.

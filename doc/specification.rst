@@ -457,8 +457,24 @@ the top, at both ends, by the module ``nhr_scan_pipe`` (one per slice, placed by
 These 64 stages are plain flops clocked by the core clock, so each slice chain is two flops longer
 when shifted from the top's ports than inside the slice. In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 by case analysis, and all
 clock gates pass the clock through their test enable, which is ``scan_en``. In ``func`` mode both
-are 0. Shifting leaves the control state arbitrary, and a reset must follow shift mode before
-functional traffic.
+are 0.
+
+Every register, the scan stages and the SRAM macros included, is clocked from the output of the
+clock mux. Each mode therefore has one clock, and no data crosses between ``clk`` and ``scan_clk``.
+In ``func`` mode ``scan_clk`` clocks nothing, and apart from the static ``scan_mode`` and ``scan_en``,
+``rst_n`` is the only input that is not timed to ``clk``.
+
+Shifting leaves the control state arbitrary. The macro enables follow the shifted flops, so a
+shift can also write any table word. A return from shift mode to functional traffic takes these
+steps:
+
+#. Both clocks are stopped while ``scan_mode`` falls, because the mux is not glitch-free (section
+   `Clocking`_).
+#. ``scan_en`` is 0 before ``clk`` starts.
+#. ``rst_n`` is held low for at least the minimum reset length (section `Minimum reset length`_)
+   with ``clk`` running. The reset is synchronous and the scan flops have no reset pin, so it acts
+   only while ``scan_en`` is 0.
+#. Software writes every table entry that a lookup can reach before traffic is sent to it.
 
 Clock gating
 ============
