@@ -1859,6 +1859,7 @@ module nhr_tb;
     logic [127:0] current;
     logic [DESC_W-1:0] halves [$];
     int unsigned discarded;
+    string outcome;
 
     initial_reset();
     list = random_words();
@@ -1963,8 +1964,14 @@ module nhr_tb;
         foreach (earlier[s])
           if (results_per_slice[s] == earlier[s])
             fail($sformatf("bench: slice %0d returned no result after the reset", s));
-        $display("reset: %s word, rst_n fell in slot cycle S%s%0d, %s", kind_name[kind], offset < 0 ? "" : "+", offset,
-                 open_outcome < 0 ? "dropped from the buffer" : open_outcome == 1 ? "applied" : "dropped");
+        if (open_outcome < 0)
+          outcome = "dropped from the buffer";
+        else if (open_outcome == 1)
+          outcome = "applied";
+        else
+          outcome = "dropped";
+        $display("reset: %s word, rst_n fell in slot cycle S%s%0d, %s", kind_name[kind], offset < 0 ? "-" : "+",
+                 offset < 0 ? -offset : offset, outcome);
       end
   endtask
 
