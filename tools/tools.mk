@@ -30,3 +30,7 @@ groute_summary = grep -h 'GRT-9010\|GRT-9011\|^worst slack\|^tns' $(1)
 # simulation with extra files and plusargs
 # $(call sim_run_with,FILE_LIST,EXTRA_FILES,TOP,SEED,PLUSARGS,LOG)
 sim_run_with = $(SIM) sim -f $(1) $(2) --top $(3) --seed $(4) $(5) > $(6) 2>&1
+
+# simulation from random register contents in every instance of MODULE and below it, drawn from SEED
+# $(call sim_run_random,FILE_LIST,TOP,SEED,MODULE,PLUSARGS,LOG)
+sim_run_random = $(SIM) sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) --two-state-module $(4) $(5) > $(6) 2>&1
