@@ -68,6 +68,7 @@
       "+test=resolve",
       "+test=fairness",
       "+test=reset",
+      "+test=start",
       "+test=random +seed=1"
     ]
   },

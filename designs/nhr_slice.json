@@ -64,6 +64,7 @@
       "+test=resolve",
       "+test=fairness",
       "+test=reset",
+      "+test=start",
       "+test=random +seed=1"
     ]
   },
