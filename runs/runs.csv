@@ -54,3 +54,4 @@ slice-signoff-05,2026-12-24,nhr_slice,sign-off (whole run),7.8,,9.4,0,0,3317,262
 top-signoff-03,2026-12-24,koeiachain_nhr,sign-off (whole run),-99.6,,-51.8,,6,8232,139d3df
 top-15,2026-12-24,koeiachain_nhr,sign-off (slack and clocks only),-95.4,,-111.7,,,,f0d2093
 top-16,2026-12-24,koeiachain_nhr,sign-off (slack only),-106.8,,-50.0,,,,accb412
+top-17,2026-12-24,koeiachain_nhr,sign-off (slack only),-75.0,,-67.1,,,,631564f

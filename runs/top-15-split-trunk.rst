@@ -41,6 +41,30 @@ its root, so the grant loop shared them. Two faults kept the runs from landing:
   steps between them missed hold in the thousands at FF. The ECO stage's hold round was undone for the setup
   it cost.
 
-The flow keeps the tree of run top-14. A further attempt needs the balancing done on parasitics from a global
-route of the clock nets rather than the placement estimate, and the gate copies split before the chains are
-stitched.
+Run top-17 kept the gate copies as the chains were stitched and moved the registers of column A's row channels
+onto column A's trunk, which alone brought the write-word registers back to the common arrival (latest sink
+834 ps against 817 ps, from 1,081 ps in top-15's first tree). Setup improved to -75.0 ps at SS, now on an
+input port, and the grant loop no longer leads the list. The register arrivals of the slices spread by 15, 25
+and 30 ps at SS, TT and FF. But the result rows, balanced on the placement estimate, came about 40 ps after the
+slices once routed (879 to 921 ps against 847 to 862 ps at SS), so slice outputs into the result rows missed
+hold by 66 ps at SS and 67 ps at FF, at 2,778 endpoints at FF; 26 pins broke the slew limit.
+
+=========================================  ======================
+figure                                     top-17
+=========================================  ======================
+slice register arrivals SS / TT / FF (ps)  847-862 / 607-632 / 471-501
+result row register arrivals at SS (ps)    879-921
+setup WNS at SS (ps)                       -75.0
+hold WNS at SS / FF (ps)                   -65.9 / -67.1
+endpoints missing hold at FF               2,778
+slew pins over the limit at SS             26
+=========================================  ======================
+
+A fourth run took the last balancing pass onto parasitics from a global route of the whole top, repeated after
+each round of delay cells. On that estimate the slices of the top-17 tree spread by 62 ps at SS, where the
+extraction of the routed top-17 layout had found 15 ps, so it misstates the trunk too (it prices the trunk's
+wide wires at the default width), and the run was stopped after 81 global routes inside the balancing.
+
+The flow keeps the tree of run top-14, whose hold misses are fewer though its setup is worse. What is left
+is a faithful estimate of the trunk's wires during the balancing: the placement estimate is 30 to 48 ps
+optimistic on the column channel and the crossing of column B.
