@@ -52,3 +52,5 @@ top-14-clock-port-and-fast-hold,2026-12-24,koeiachain_nhr,final (after the ECO s
 slice-signoff-04,2026-12-24,nhr_slice,sign-off (whole run),7.8,,9.4,0,0,3317,0aa57a9
 slice-signoff-05,2026-12-24,nhr_slice,sign-off (whole run),7.8,,9.4,0,0,3317,262ffbd
 top-signoff-03,2026-12-24,koeiachain_nhr,sign-off (whole run),-99.6,,-51.8,,6,8232,139d3df
+slice-17-rows-66-channel-regions,2026-12-24,nhr_slice,detailed placement (failed),,,,,,2323,uncommitted
+slice-17-rows-66,2026-12-24,nhr_slice,global route (failed),-139.9,-9972.7,-6.0,50255,,2922,uncommitted

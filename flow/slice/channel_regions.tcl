@@ -34,7 +34,7 @@ proc keep_in_channels {block} {
     set pin_edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
     dict for {channel group} $groups {
       lassign $channel x0 y0 x1 y1
-      if {$pin_edge >= $x0 && $pin_edge <= $x1} {
+      if {$pin_edge >= $x0 && $pin_edge <= $x1 && [$box yMin] < $y1 && [$box yMax] > $y0} {
         dict set facing [$inst getName] $channel
       }
     }

@@ -4,11 +4,13 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # core size
-# the channels, the band below the columns and the write band above them are set by what must escape the
-# macro pins and cross the partition on M2 and M4; the band grows beyond that when the cells need more room
-# at the target utilization, counted over the core less the macro footprints
+# the channels, the bands and the write band above the columns are set by what must escape the macro pins
+# and cross the partition on M2 and M4; the band below grows beyond that when the cells need more room at
+# the target utilization, counted over the core less the macro footprints
 set column_width 16.72
-set column_height 126.0
+set track 0.048
+set row_gap [expr {max(2 * $track, ceil($::env(MIDDLE_BAND_HEIGHT) / $track) * $track)}]
+set column_height [expr {84.0 + $row_gap + 42.0}]
 set cell_area 0.0
 set macro_area 0.0
 set flop_count 0
@@ -41,8 +43,8 @@ set core_height [expr {ceil(max($least_height, $area_height) / (2 * $row_height)
 set margin $::env(CORE_MARGIN)
 puts [format "floorplan: cells %.1f um2 (%d flops), planned %.1f um2, macros %.1f um2" \
   $cell_area $flop_count $planned_area $macro_area]
-puts [format "floorplan: core %.3f x %.3f um (%.3f from pins and buses, %.3f from area at %s%%), channels %s um" \
-  $core_width $core_height $least_height $area_height $::env(CORE_UTIL) $channels]
+puts [format "floorplan: core %.3f x %.3f um (%.3f from pins and buses, %.3f from area at %s%%), channels %s um, rows %.3f um apart" \
+  $core_width $core_height $least_height $area_height $::env(CORE_UTIL) $channels $row_gap]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

@@ -32,10 +32,8 @@ if {[llength $upper] != 7 || [llength $lower] != 6 || [llength $macros] != 13} {
 }
 
 # macro origins on the M4 track step, so that their pins meet tracks
-# the lower macro of a column stands two tracks below the upper one: abutted, their M4 shapes at the pin
-# edge broke the M4 spacing at every channel, which the router cannot mend
-set track 0.048
-set column_gap [expr {2 * $track}]
+# the lower macro of a column stands at least two tracks below the upper one: abutted, their M4 shapes at
+# the pin edge broke the M4 spacing at every channel, which the router cannot mend
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set column_top [expr {[$core yMax] / double($dbu) - $write_band}]
@@ -49,7 +47,7 @@ for {set column 0} {$column < 7} {incr column} {
   if {$column < 6} {
     set bottom_inst [lindex $lower $column]
     set bottom_height [expr {[[$bottom_inst getMaster] getHeight] / double($dbu)}]
-    place_macro -macro_name [$bottom_inst getName] -location [list $x [expr {$y - $column_gap - $bottom_height}]] \
+    place_macro -macro_name [$bottom_inst getName] -location [list $x [expr {$y - $row_gap - $bottom_height}]] \
       -orientation $orient -exact
   }
   set x [expr {$x + $column_width}]
@@ -65,11 +63,20 @@ foreach inst $macros {
 
 # channels
 # each channel holds the registers and muxes of the macros that face it; a density cap keeps other logic
-# in the bands, where it does not load the pin escapes
-set column_bottom [expr {$column_top - $column_height - $column_gap}]
+# in the bands, where it does not load the pin escapes. With a band between the rows a channel is cut in
+# two at the band, so that the band stays open to every net that crosses the slice.
+set upper_bottom [expr {$column_top - 84.0}]
+set column_bottom [expr {$upper_bottom - $row_gap - 42.0}]
+if {$row_gap > 1.0} {
+  set spans [list [list $upper_bottom $column_top] [list $column_bottom [expr {$upper_bottom - $row_gap}]]]
+} else {
+  set spans [list [list $column_bottom $column_top]]
+}
 set channel_left $core_left
 foreach channel $channels {
-  create_blockage -region [list $channel_left $column_bottom [expr {$channel_left + $channel}] $column_top] \
-    -max_density $::env(CHANNEL_DENSITY)
+  foreach span $spans {
+    create_blockage -region [list $channel_left [lindex $span 0] [expr {$channel_left + $channel}] [lindex $span 1]] \
+      -max_density $::env(CHANNEL_DENSITY)
+  }
   set channel_left [expr {$channel_left + $channel + 2 * $column_width}]
 }

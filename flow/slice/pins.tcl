@@ -1,8 +1,9 @@
 set die [$block getDieArea]
 set die_top [expr {[$die yMax] / double($dbu)}]
 
-# the band below the columns and the write band above them reach the west edge; the east column leaves a
-# pocket below it for the outputs
+# the bands and the write band above the columns reach the west edge; the east column leaves a pocket
+# below it for the outputs. Lookups enter below the upper row, in the band between the rows where there
+# is one.
 set band_top $die_top
 set pocket_top $die_top
 foreach inst $macros {
@@ -12,7 +13,12 @@ foreach inst $macros {
     set pocket_top [expr {min($pocket_top, [$box yMin] / double($dbu) - $::env(MACRO_HALO))}]
   }
 }
-set write_bottom [expr {$column_top + $::env(MACRO_HALO)}]
+if {$row_gap > 1.0} {
+  set band_top [expr {$upper_bottom - $::env(MACRO_HALO)}]
+}
+# the 141 write pins take 8 um of the edge at two tracks apart, so under a lower write band they reach
+# down beside the tunnel along the west channel
+set write_bottom [expr {min($column_top + $::env(MACRO_HALO), $die_top - 8.0)}]
 
 # clock at mid height of the west edge
 place_pin -pin_name clk -layer M4 -location [list 0 [expr {$die_top / 2}]] -force_to_die_boundary

@@ -3,15 +3,29 @@
 # the tunnel macro in column 1 to the merge at the mouth of the east channel. The way runs down the west
 # channel and east along the band; binding_tunnel is held to a box at a third of it and expansion_tunnel to
 # one at two thirds, so that no hop crosses the slice alone.
+
+# the words run east in the tallest macro-free band below the write band
 set core [$block getCoreArea]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-set band_top [$core yMax]
+set spans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set band_top [expr {min($band_top, [[$inst getBBox] yMin] - $halo)}]
+    set box [$inst getBBox]
+    lappend spans [list [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
-set band_middle [expr {([$core yMin] + $band_top) / 2}]
+set band_bottom [$core yMin]
+set band_top [$core yMin]
+set free_from [$core yMin]
+foreach span [lsort -integer -index 0 $spans] {
+  lassign $span low high
+  if {$low - $free_from > $band_top - $band_bottom} {
+    set band_bottom $free_from
+    set band_top $low
+  }
+  set free_from [expr {max($free_from, $high)}]
+}
+set band_middle [expr {($band_bottom + $band_top) / 2}]
 
 set tunnel [[$block findInst u_tunnel.u_macro] getBBox]
 set start_x [expr {([$core xMin] + [$tunnel xMin]) / 2}]
@@ -41,7 +55,7 @@ foreach {stage pattern share} {
   if {![llength $members]} {
     error "tunnel stages: no cell matches $pattern"
   }
-  set height [expr {min(sqrt($area), ($band_top - [$core yMin]) / 2)}]
+  set height [expr {min(sqrt($area), ($band_top - $band_bottom) / 2)}]
   set width [expr {2.0 * $area / $height}]
 
   set along [expr {$way * $share / 3.0}]
@@ -53,7 +67,7 @@ foreach {stage pattern share} {
     set y $band_middle
   }
   set x0 [expr {round(max([$core xMin], min($x - $width / 2, [$core xMax] - $width)))}]
-  set y0 [expr {round(max([$core yMin], min($y - $height / 2, $band_top - $height)))}]
+  set y0 [expr {round(max($band_bottom, min($y - $height / 2, $band_top - $height)))}]
   set x1 [expr {round($x0 + $width)}]
   set y1 [expr {round($y0 + $height)}]
 
