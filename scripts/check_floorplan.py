@@ -270,7 +270,8 @@ def check_keepouts(design, masters, sites, macros, halo_setting, results):
     for component in macros:
         box = boxes[component.name]
         rects = [rect for rect in hard_blockages if reader.overlap_area(rect, box) > 0 or touches(rect, box)]
-        if component.halo is not None:
+        # a soft halo binds global placement only, and the legalizer may still put cells in it
+        if component.halo is not None and not component.soft_halo:
             rects += ring(box, *component.halo)
         keepouts[component.name] = rects
         others = [other for name, other in boxes.items() if name != component.name]
@@ -282,7 +283,7 @@ def check_keepouts(design, masters, sites, macros, halo_setting, results):
                 if strip is not None and not covered(strip, rects + others):
                     present = False
         if component.halo is not None:
-            value = "halo=" + "/".join(f"{side:.3f}" for side in component.halo)
+            value = ("soft_halo=" if component.soft_halo else "halo=") + "/".join(f"{side:.3f}" for side in component.halo)
         elif rects:
             value = f"blockages={len(rects)}"
         else:
