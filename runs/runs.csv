@@ -54,3 +54,7 @@ slice-signoff-05,2026-12-24,nhr_slice,sign-off (whole run),7.8,,9.4,0,0,3317,262
 top-signoff-03,2026-12-24,koeiachain_nhr,sign-off (whole run),-99.6,,-51.8,,6,8232,139d3df
 slice-17-rows-66-channel-regions,2026-12-24,nhr_slice,detailed placement (failed),,,,,,2323,uncommitted
 slice-17-rows-66,2026-12-24,nhr_slice,global route (failed),-139.9,-9972.7,-6.0,50255,,2922,uncommitted
+slice-18-outline-151x165,2026-12-24,nhr_slice,detailed route (violations; stopped),-109.8,-1161.3,0.8,0,611,3471,uncommitted
+slice-18-outline-152x165,2026-12-24,nhr_slice,detailed route (violations; stopped),-124.4,-663.7,7.8,0,1069,3408,uncommitted
+slice-18-keep-outs,2026-12-24,nhr_slice,detailed route,0.1,0.0,-5.4,0,0,3333,4346bac
+slice-18-signoff-timing,2026-12-24,nhr_slice,sign-off (slack electrical drc),-4.5,,1.4,,0,3333,4346bac
