@@ -84,6 +84,6 @@ does not lower the number of nets that must cross the slice. The middle band off
 free area is about 5,000 um², and the wiring alone wants about 35 um of channels and 30 um of bands, which
 is 4,400 um² plus 3,300 um² at this width. The target is missed for the third time and stays open with this
 figure and cause. The band between the rows is kept as a setting (``SLICE_MIDDLE_BAND_HEIGHT``, 0 in the
-flow), and the flow stays on the column arrangement, which routes at a smaller outline (slice-18).
+flow), and the flow stays on the column arrangement of slice-16 (slice-18).
 
 Not run: the tree, routing and timing of this arrangement, and a seed other than the flow's.
