@@ -61,13 +61,6 @@ foreach inst $macros {
   $inst setPlacementStatus FIRM
 }
 
-# keep-outs
-# a hard halo on every side, which the DEF carries; the rows and taps are cut back by the same width
-set keepout [expr {round($::env(MACRO_HALO) * $dbu)}]
-foreach inst $macros {
-  odb::dbBox_create $inst $keepout $keepout $keepout $keepout
-}
-
 # channels
 # each channel holds the registers and muxes of the macros that face it; a density cap keeps other logic
 # in the bands, where it does not load the pin escapes. With a band between the rows a channel is cut in
