@@ -147,10 +147,13 @@ named by their ``test`` plusarg.
        band of about 13 um. Every west-to-east wire must run in the bands, since the macros block
        M1 to M4 and M5 is vertical, and the global router found 85% of the die over capacity.
      - high
-     - None yet. The slice is laid out at 27 to 29%, and the target stands as pending. Macros turned
-       on their side removed the overflow at global route, but the router reached none of the pins
-       across M4 (run slice-10).
-     - ``scripts/check_floorplan.py`` (utilization), runs slice-03 and slice-10
+     - None. Three attempts missed: the columns squeezed (run slice-03), the macros on their side,
+       whose pins the router could not reach across M4 (run slice-10), and two macro rows facing a
+       middle band sized from the nets counted at each channel mouth (run slice-17). The wiring at the
+       channel mouths and across the bands needs about 7,700 um² of free core against 5,000 um² at 66%.
+       The slice is laid out at 28.7%, and outlines smaller than 153.1 x 169.6 um routed globally but
+       not in detail (run slice-18), so the top's die goal is missed too. Both stand as pending.
+     - ``scripts/check_floorplan.py`` (utilization), runs slice-03, slice-10, slice-17 and slice-18
    * - L3
      - The scan ports keep the functional port budget in ``func`` mode, but the slices of the middle
        rows have their scan pins about 280 um from the north and south edges. At placement the top
