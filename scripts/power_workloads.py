@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
+import contextlib
+import functools
 import glob
 import json
 import os
@@ -7,6 +10,7 @@ import re
 import signal
 import subprocess
 import sys
+import threading
 
 import design_reader as reader
 from check_scan_sim import model_files
@@ -15,7 +19,8 @@ USAGE = """power_workloads.py [options]
        power_workloads.py --judge FIGURES
 Standard-cell power of the top and of each slice at the typical corner, for the bench's full-load, 25% load and
 idle runs, from activity simulated on the layout netlists. Fails unless idle and 25% load stay within their shares
-of full-load power. --judge reads the figures of an earlier run and judges them again."""
+of full-load power. --judge reads the figures of an earlier run and judges them again. --jobs N runs up to N
+simulations or power sessions side by side (4), each layout tool session on --threads threads (1)."""
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -93,19 +98,28 @@ def sram_liberty():
 
 
 RUNNING = set()
+STOPPING = threading.Event()
 
 
-def stop(signum, frame):
-    # each tool runs in a session of its own, so it is ended here with the script
-    for group in RUNNING:
+def end_running():
+    # each tool runs in a session of its own, so its whole group is ended
+    STOPPING.set()
+    for group in list(RUNNING):
         try:
             os.killpg(group, signal.SIGTERM)
         except ProcessLookupError:
             pass
+
+
+def stop(signum, frame):
+    end_running()
     sys.exit(f"stopped by signal {signum}")
 
 
 def run(command, log, environment=None, timeout=3600, stdin_text=None):
+    # a run asked for after a failure or a signal starts nothing and fails
+    if STOPPING.is_set():
+        return "not_started_after_a_failure"
     with open(log, "w") as stream:
         process = subprocess.Popen(command, cwd=REPOSITORY, stdout=stream, stderr=subprocess.STDOUT, text=True,
                                    stdin=subprocess.PIPE if stdin_text is not None else subprocess.DEVNULL,
@@ -120,6 +134,27 @@ def run(command, log, environment=None, timeout=3600, stdin_text=None):
         finally:
             RUNNING.discard(process.pid)
     return None if process.returncode == 0 else f"exit_{process.returncode}"
+
+
+def side_by_side(tasks, jobs):
+    # runs independent calls, at most jobs at a time, and yields their results in the order given, so that the
+    # checks print as in a serial run; the first failure ends the calls still running and stops the rest
+    if jobs <= 1:
+        for task in tasks:
+            yield task()
+        return
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = [pool.submit(task) for task in tasks]
+        try:
+            for future in futures:
+                yield future.result()
+        except BaseException:
+            # closing the generator once every call has ended is no failure
+            if not all(future.done() for future in futures):
+                for future in futures:
+                    future.cancel()
+                end_running()
+            raise
 
 
 def simulate(file_list, log, timeout):
@@ -374,8 +409,11 @@ def measure(options, item):
     # netlists written from the databases
     top_netlist = os.path.join(work, "koeiachain_nhr.v")
     slice_netlist = os.path.join(work, "nhr_slice.v")
-    write_netlist(top_def, lefs, top_netlist, options.threads, options.timeout)
-    write_netlist(options.slice_def, lefs, slice_netlist, options.threads, options.timeout)
+    jobs = max(1, options.jobs)
+    netlists = [functools.partial(write_netlist, top_def, lefs, top_netlist, options.threads, options.timeout),
+                functools.partial(write_netlist, options.slice_def, lefs, slice_netlist, options.threads,
+                                  options.timeout)]
+    list(side_by_side(netlists, jobs))
     masters, _ = reader.read_lef(lefs[1:])
     top = reader.FlatNetlist(top_netlist, masters)
     slices = reader.FlatNetlist(slice_netlist, masters)
@@ -402,8 +440,8 @@ def measure(options, item):
 
     figures = {"databases": inputs, "workloads": {}}
     windows = {}
-    for workload in WORKLOADS:
-        problem, found = rtl_pass(work, workload, options.timeout)
+    rtl_runs = [functools.partial(rtl_pass, work, workload, options.timeout) for workload in WORKLOADS]
+    for workload, (problem, found) in zip(WORKLOADS, list(side_by_side(rtl_runs, jobs))):
         item(problem is None and found["passed"] and not found["failed"], f"rtl_bench.{workload}",
              problem or ("BENCH_PASS" if found["passed"] else "no_BENCH_PASS"), "BENCH_PASS")
 
@@ -428,13 +466,17 @@ def measure(options, item):
              f"inside_0_to_{found['end_ns']:.0f}_ns")
         figures["workloads"][workload] = {"window_ns": [start, end], "rtl_last_traffic_ns": found["last_traffic_ns"]}
 
+    # every workload and scope is a simulation of its own
+    scopes = ["dut"] + [f"dut.{name}" for name in slice_names]
+    passes = [(workload, scope) for workload in WORKLOADS for scope in scopes]
+    print(f"simulating {len(passes)} runs on the netlists, {jobs} at a time", flush=True)
     for workload in WORKLOADS:
-        entry = figures["workloads"][workload]
-        entry["vcd"] = {}
-        for scope in ["dut"] + [f"dut.{name}" for name in slice_names]:
-            print(f"simulating {workload} on the netlists, dumping {scope}")
-            problem, found, vcd = netlist_pass(work, workload, scope, windows[workload], sources, macros,
-                                               options.timeout)
+        figures["workloads"][workload]["vcd"] = {}
+    tasks = [functools.partial(netlist_pass, work, workload, scope, windows[workload], sources, macros,
+                               options.timeout) for workload, scope in passes]
+    with contextlib.closing(side_by_side(tasks, jobs)) as results:
+        for (workload, scope), (problem, found, vcd) in zip(passes, results):
+            entry = figures["workloads"][workload]
             label = scope.split(".")[-1]
             item(problem is None and found["passed"] and not found["failed"], f"netlist_bench.{workload}.{label}",
                  problem or ("BENCH_PASS" if found["passed"] else "no_BENCH_PASS"), "BENCH_PASS")
@@ -454,16 +496,21 @@ def measure(options, item):
                                               if label.startswith(name + "/"))
                                     for name in slice_names}
 
-    # power at the typical corner
+    # power at the typical corner, the top in one session and the slices in one session a workload
     top_runs = [(workload, "nhr_tb/dut", figures["workloads"][workload]["vcd"]["dut"]) for workload in WORKLOADS]
-    top_reports = power_session(work, "top", top_def, lefs, cell_liberty("TT") + [options.slice_view],
-                                "constraints/koeiachain_nhr.func.sdc", options.top_spef, top_runs, options.threads,
-                                options.timeout)
-    slice_runs = [(f"{workload}.{name}", f"nhr_tb/dut/{name}", figures["workloads"][workload]["vcd"][name])
-                  for workload in WORKLOADS for name in slice_names]
-    slice_reports = power_session(work, "slice", options.slice_def, lefs, cell_liberty("TT") + sram_liberty(),
-                                  "constraints/nhr_slice.func.sdc", options.slice_spef, slice_runs, options.threads,
-                                  options.timeout)
+    sessions = [functools.partial(power_session, work, "top", top_def, lefs,
+                                  cell_liberty("TT") + [options.slice_view], "constraints/koeiachain_nhr.func.sdc",
+                                  options.top_spef, top_runs, options.threads, options.timeout)]
+    for workload in WORKLOADS:
+        slice_runs = [(f"{workload}.{name}", f"nhr_tb/dut/{name}", figures["workloads"][workload]["vcd"][name])
+                      for name in slice_names]
+        sessions.append(functools.partial(power_session, work, f"slice_{workload}", options.slice_def, lefs,
+                                          cell_liberty("TT") + sram_liberty(), "constraints/nhr_slice.func.sdc",
+                                          options.slice_spef, slice_runs, options.threads, options.timeout))
+    top_reports = {}
+    slice_reports = {}
+    for index, reports in enumerate(side_by_side(sessions, jobs)):
+        (slice_reports if index else top_reports).update(reports)
     for workload in WORKLOADS:
         entry = figures["workloads"][workload]
         entry["top"] = top_reports[workload]
@@ -526,7 +573,8 @@ def main(arguments):
     parser.add_argument("--slice-lef", default=SLICE_LEF)
     parser.add_argument("--slice-view", default=SLICE_TT_VIEW)
     parser.add_argument("--work", default=os.path.join(REPOSITORY, "build", "power"))
-    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
     options = parser.parse_args(arguments)
     signal.signal(signal.SIGTERM, stop)
