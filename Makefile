@@ -11,8 +11,11 @@ include flow/slice.mk
 include tools/equiv.mk
 include flow/ci.mk
 
-.PHONY: all versions clean-$(SLICE)
+.PHONY: all views versions clean-$(SLICE)
 all: final-$(SLICE) views-$(SLICE) $(TOP_ALL)
+
+# hand-off views of both levels
+views: views-$(SLICE) views-$(TOP)
 
 versions:
 	@$(TOOL_VERSIONS)

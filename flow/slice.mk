@@ -155,7 +155,15 @@ $(SLICE_BUILD)/views/$(SLICE)_%.lib: $(SLICE_BUILD)/views.stamp
 	$(call slice_stage,views_$*,flow/slice/views.tcl,STAGE_INPUT=$(SLICE_FINAL).odb CLOCK_TREE_BUILT=1 VIEW_CORNER=$* \
 	  SDC=$(SLICE_VIEW_SDC) LIBERTY="$(call cell_libs,$*) $(SRAM_LIBS)" LIBERTY_FAST=)
 
-$(SLICE_BUILD)/views/$(SLICE).lef: $(SLICE_BUILD)/views/$(SLICE)_SS.lib
+$(SLICE_BUILD)/views/$(SLICE).lef $(SLICE_BUILD)/views/$(SLICE).spef $(SLICE_BUILD)/views/$(SLICE).v: \
+  $(SLICE_BUILD)/views/$(SLICE)_SS.lib
+
+# the constraints of each mode as sign-off reads them
+SLICE_MODE_SDCS := $(foreach mode,func shift,$(SLICE_BUILD)/views/$(SLICE).$(mode).sdc)
+
+$(SLICE_MODE_SDCS): $(SLICE_BUILD)/views/%: constraints/%
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 # layout picture for the documents
 SLICE_IMAGE := doc/images/$(SLICE).png
@@ -174,5 +182,6 @@ $(SLICE_IMAGE): $(SLICE_BUILD)/image.stamp
 
 .PHONY: final-$(SLICE) views-$(SLICE) image-$(SLICE)
 final-$(SLICE): $(SLICE_FINAL).gds
-views-$(SLICE): $(SLICE_VIEWS) $(SLICE_BUILD)/views/$(SLICE).lef $(SLICE_FINAL).gds
+views-$(SLICE): $(SLICE_VIEWS) $(SLICE_BUILD)/views/$(SLICE).lef $(SLICE_BUILD)/views/$(SLICE).spef \
+  $(SLICE_BUILD)/views/$(SLICE).v $(SLICE_MODE_SDCS) $(SLICE_FINAL).gds
 image-$(SLICE): $(SLICE_IMAGE)

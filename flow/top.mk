@@ -128,6 +128,39 @@ $(TOP_FINAL).gds: $(TOP_BUILD)/gds.stamp
 	  CELL_GDS="$(abspath $(TOP_CELL_GDS))" GDS_DEF=$(TOP_FINAL).def GDS_OUT=$@ \
 	  $(PYTHON_EXE) flow/gds.py > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail $(TOP_BUILD)/logs/gds.log; exit 1; }
 
+# hand-off views: LEF, Liberty a corner, netlist, SPEF, the constraints of each mode, and the merged GDS
+# the timing views are written from constraints without the driving cell, which a timing model would count into
+# every arc, and each reads the slices' view of its own corner
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_VIEW_SDC := $(TOP_VIEWS)/$(TOP).view.sdc
+TOP_VIEW_LIBS := $(foreach corner,SS TT FF,$(TOP_VIEWS)/$(TOP)_$(corner).lib)
+TOP_MODE_SDCS := $(foreach mode,func shift,$(TOP_VIEWS)/$(TOP).$(mode).sdc)
+TOP_VIEWS_INPUTS = $(TOP_FINAL).odb $(TOP_VIEW_SDC) flow/top/views.tcl $(TOP_SLICE_LEF) $(SLICE_VIEWS)
+
+$(TOP_VIEW_SDC): $(TOP_FUNC_SDC)
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_MODE_SDCS): $(TOP_VIEWS)/%: constraints/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(TOP_BUILD)/views.stamp: FORCE $(TOP_VIEWS_INPUTS)
+	$(call stamp,$@,$(TOP_VIEWS_INPUTS),'$(TOP_PNR_ENV)')
+
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_BUILD)/views.stamp
+	@mkdir -p $(TOP_BUILD)/logs
+	env $(TOP_PNR_ENV) VIEW_CORNER=$* VIEW_DATABASE=$(TOP_FINAL).odb VIEW_SDC=$(TOP_VIEW_SDC) VIEW_DIR=$(TOP_VIEWS) \
+	  VIEW_SLICE_LIB=$(SLICE_BUILD)/views/$(SLICE)_$*.lib \
+	  $(call pnr_run,flow/top/views.tcl,$(TOP_BUILD)/logs/views_$*.log,$(TOP_THREADS)) \
+	  || { tail -30 $(TOP_BUILD)/logs/views_$*.log; exit 1; }
+
+$(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP).spef $(TOP_VIEWS)/$(TOP).v: $(TOP_VIEWS)/$(TOP)_SS.lib
+
+.PHONY: views-$(TOP)
+views-$(TOP): $(TOP_VIEW_LIBS) $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP).spef $(TOP_VIEWS)/$(TOP).v \
+  $(TOP_MODE_SDCS) $(TOP_FINAL).gds
+
 # the placed top in the shift mode, outside the main chain
 .PHONY: shift-timing-$(TOP)
 shift-timing-$(TOP): $(TOP_BUILD)/6_placed.odb

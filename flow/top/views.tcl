@@ -1,0 +1,37 @@
+set platform $::env(PLATFORM_DIR)
+set corner $::env(VIEW_CORNER)
+set_thread_count $::env(THREADS)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $::env(SLICE_LEF)
+
+# one corner a session, the slices by their own view at the same corner
+# with several corners loaded the fast view gets the slow clock-to-output, which hides hold misses above
+foreach group {AO INVBUF OA SIMPLE SEQ} {
+  foreach vt {RVT LVT SLVT} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]
+  }
+}
+read_liberty $::env(VIEW_SLICE_LIB)
+
+read_db $::env(VIEW_DATABASE)
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+
+# the kit has one set of extraction rules, which serves every corner
+set views $::env(VIEW_DIR)
+file mkdir $views
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_timing_model -library_name koeiachain_nhr_$corner $views/koeiachain_nhr_$corner.lib
+
+# abstract, wires and netlist once, with the slow view
+# the level above routes nothing over the top and feeds its grid from bumps, so every layer in use is blocked whole
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/koeiachain_nhr.lef
+  write_spef $views/koeiachain_nhr.spef
+  write_verilog $views/koeiachain_nhr.v
+  write_sdc -map_hpins $views/koeiachain_nhr.sdc
+}
