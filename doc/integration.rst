@@ -64,23 +64,46 @@ balanced at the slow corner, so the fast corners spread more; the limit of 33 ps
 Hand-off views
 ==============
 
-``make final-koeiachain_nhr`` builds the top level from a clean checkout: GDS with the slices merged in,
-DEF, the final netlist and its extracted parasitics under ``build/koeiachain_nhr/final/``. ``make
-views-nhr_slice`` builds the views of the partition under ``build/nhr_slice/views/``. The constraints of
-both levels are ``constraints/LEVEL.MODE.sdc``. An abstract and timing views of the top level itself are
-not built yet.
+``make views`` builds the views of both levels from a clean checkout, together with the layouts that
+they are taken from. The views of each level are written from its final layout into
+``build/LEVEL/views/``, and its GDS is placed in ``build/LEVEL/final/``.
 
-================ ================================= =============================================
-View             Top level                         Partition ``nhr_slice``
-================ ================================= =============================================
-GDS              one, with the slices merged in    one, SRAMs as abstracts
-LEF              not built                         abstract with the pins and obstructions
-Liberty          not built                         SS (0.63 V, 100 C), TT (0.7 V, 25 C),
-                                                   FF (0.77 V, 0 C), each written alone
-netlist          final, scan stitched              final, scan stitched
-SPEF             extracted, slow corner rules      extracted
-SDC              ``func`` and ``shift``            ``func`` and ``shift``
-================ ================================= =============================================
+=========== ================== =========== ===================================================
+View        Level              Corner      File
+=========== ================== =========== ===================================================
+GDS         ``koeiachain_nhr`` all         ``final/koeiachain_nhr.gds``, slices merged in
+GDS         ``nhr_slice``      all         ``final/nhr_slice.gds``, SRAMs as abstracts
+LEF         ``koeiachain_nhr`` all         ``views/koeiachain_nhr.lef``
+LEF         ``nhr_slice``      all         ``views/nhr_slice.lef``
+Liberty     ``koeiachain_nhr`` SS, TT, FF  ``views/koeiachain_nhr_SS.lib``, ``_TT.lib``, ``_FF.lib``
+Liberty     ``nhr_slice``      SS, TT, FF  ``views/nhr_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
+netlist     ``koeiachain_nhr`` all         ``views/koeiachain_nhr.v``, scan stitched
+netlist     ``nhr_slice``      all         ``views/nhr_slice.v``, scan stitched
+SPEF        ``koeiachain_nhr`` all         ``views/koeiachain_nhr.spef``
+SPEF        ``nhr_slice``      all         ``views/nhr_slice.spef``
+SDC         ``koeiachain_nhr`` all         ``views/koeiachain_nhr.func.sdc``, ``.shift.sdc``
+SDC         ``nhr_slice``      all         ``views/nhr_slice.func.sdc``, ``.shift.sdc``
+=========== ================== =========== ===================================================
+
+The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). Each Liberty view is
+written in a session of its own, because with several corners loaded the fast view gets the slow
+clock-to-output and hides hold misses at the level above. The views are timed with the
+functional constraints less ``set_driving_cell``, because a timing model counts the driving cell
+of the clock port into every arc. The top-level views take each slice as its Liberty view of the
+same corner. The constraints that they were written from are kept as ``views/LEVEL.sdc``, with the
+reference pins of the port budgets written out.
+
+The kit has one set of extraction rules, so one SPEF serves all three corners. The SDC views are
+the constraints of each mode as sign-off reads them. They take the port budgets against the mean
+clock arrival of the layout from the sign-off helper ``/opt/signoff/sdc.tcl``, which must be
+present where they are read.
+
+The slice abstract blocks M1 to M5 over its whole outline and keeps its M6 straps, which are also
+its VDD and VSS pins, so that the top can route over it on M6 between the straps and on M7. M2 and
+M4 stay open along the edges for pin access. The top-level abstract blocks every layer that the top
+uses over its outline, since the level above routes nothing across the block. Its VDD and VSS pins
+are the M9 straps under the bumps. Its data pins are on M4 at the west and east edges, and the scan
+pins on M3 at the north edge.
 
 The SRAM timing inside the Liberty views rests on typical-only macro models with a 10% derate, so
 the SRAM paths in these views are estimates.
