@@ -34,6 +34,12 @@ TOP_PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(TOP_THREADS) OUT_DIR=$(TOP_
 TOP_PNR_COMMON = flow/top/libs.tcl flow/top/fences.tcl $(TOP_FUNC_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 
 # settings of single stages
+TOP_BUMP_PITCH := 50
+TOP_BUMP_PAD := 16
+TOP_GRID_UPPER_PITCH := 6.0
+TOP_GRID_M7_PITCH := 3.6
+TOP_GRID_SETTINGS = BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_PAD=$(TOP_BUMP_PAD) GRID_UPPER_PITCH=$(TOP_GRID_UPPER_PITCH) \
+  GRID_M7_PITCH=$(TOP_GRID_M7_PITCH)
 TOP_GATE_LIMIT := 24
 TOP_ROUTE_ITERATIONS := 20
 TOP_ECO_ROUNDS := 4
@@ -46,7 +52,7 @@ endef
 
 $(eval $(call top_stage,floorplan,$(TOP_NETLIST)))
 $(eval $(call top_stage,scan_swap,$(TOP_BUILD)/1_floorplan.odb))
-$(eval $(call top_stage,pdn,$(TOP_BUILD)/2_scan.odb))
+$(eval $(call top_stage,pdn,$(TOP_BUILD)/2_scan.odb,$(TOP_GRID_SETTINGS)))
 $(eval $(call top_stage,global,$(TOP_BUILD)/3_pdn.odb))
 $(eval $(call top_stage,stitch,$(TOP_BUILD)/4_global.odb,GATE_LIMIT=$(TOP_GATE_LIMIT)))
 $(eval $(call top_stage,detail,$(TOP_BUILD)/5_stitched.odb))
@@ -71,7 +77,8 @@ $(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/scan_swap.stamp
 	$(call top_run,scan_swap)
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/pdn.stamp
-	$(call top_run,pdn)
+	$(call top_run,pdn,$(TOP_GRID_SETTINGS))
+	@grep -h '^bumps' $(TOP_BUILD)/logs/pdn.log
 
 # placement: global, chains by location, repair and legal placement
 $(TOP_BUILD)/4_global.odb: $(TOP_BUILD)/global.stamp

@@ -12,25 +12,20 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid, M9 straps are the supply pins under the bumps
+# core grid
+# M9 and M8 form one mesh of both nets over the whole die, so that every bump spreads its current in both
+# directions. Their straps are as wide as the kit allows, and straps over 1 um wide must stand 1 um apart.
+# M7 lands on the slices' M6 supply pins and on the top's own M6 straps.
+set upper_pitch $::env(GRID_UPPER_PITCH)
+set m7_pitch $::env(GRID_M7_PITCH)
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-
-# bump columns at 50 um, VDD and VSS in turn, each column fed by five M9 straps under its pads
-set die_w [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-set bump_pitch 50.0
-set first_column [expr {($die_w - 6 * $bump_pitch) / 2}]
-foreach net {VDD VSS} column [list $first_column [expr {$first_column + $bump_pitch}]] {
-  for {set k -2} {$k <= 2} {incr k} {
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch [expr {2 * $bump_pitch}] \
-      -offset [expr {$column + 3.2 * $k - 0.8}] -nets $net
-  }
-}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing [expr {$upper_pitch / 2 - 2.0}] -pitch $upper_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing [expr {$upper_pitch / 2 - 2.0}] -pitch $upper_pitch -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -59,5 +54,58 @@ pdngen
 foreach obstruction $m6_blocks {
   odb::dbObstruction_destroy $obstruction
 }
+
+# bump pads
+# The bump array is centred on the die, and VDD and VSS alternate along its rows and columns. Each pad
+# becomes a pin over the M9 straps of its net beneath it, in place of the whole straps, so that the grid is
+# fed where the bumps land.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set bump_pitch [expr {round($::env(BUMP_PITCH) * $dbu)}]
+set half_pad [expr {round($::env(BUMP_PAD) * $dbu / 2)}]
+set columns [expr {[$die dx] / $bump_pitch + 1}]
+set rows [expr {[$die dy] / $bump_pitch + 1}]
+set first_x [expr {[$die xMin] + ([$die dx] - ($columns - 1) * $bump_pitch) / 2}]
+set first_y [expr {[$die yMin] + ([$die dy] - ($rows - 1) * $bump_pitch) / 2}]
+set m9 [[[ord::get_db] getTech] findLayer M9]
+
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set straps($name) {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9} {
+        lappend straps($name) $box
+      }
+    }
+  }
+  set terminal($name) [lindex [$net getBTerms] 0]
+  foreach pin [$terminal($name) getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+}
+
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set x [expr {$first_x + $column * $bump_pitch}]
+    set y [expr {$first_y + $row * $bump_pitch}]
+    set pin [odb::dbBPin_create $terminal($name)]
+    foreach box $straps($name) {
+      set x0 [expr {max([$box xMin], $x - $half_pad)}]
+      set x1 [expr {min([$box xMax], $x + $half_pad)}]
+      set y0 [expr {max([$box yMin], $y - $half_pad)}]
+      set y1 [expr {min([$box yMax], $y + $half_pad)}]
+      if {$x0 < $x1 && $y0 < $y1} {
+        odb::dbBox_create $pin $m9 $x0 $y0 $x1 $y1
+      }
+    }
+    if {[llength [$pin getBoxes]] == 0} {
+      error "no $name strap under the bump at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
+    }
+    $pin setPlacementStatus FIRM
+  }
+}
+puts "bumps: $columns columns, $rows rows, [llength [$terminal(VDD) getBPins]] VDD and [llength [$terminal(VSS) getBPins]] VSS"
 
 write_db $::env(OUT_DIR)/3_pdn.odb
