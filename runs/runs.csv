@@ -61,3 +61,4 @@ slice-18-outline-151x165,2026-12-24,nhr_slice,detailed route (violations; stoppe
 slice-18-outline-152x165,2026-12-24,nhr_slice,detailed route (violations; stopped),-124.4,-663.7,7.8,0,1069,3408,uncommitted
 slice-18-keep-outs,2026-12-24,nhr_slice,detailed route,0.1,0.0,-5.4,0,0,3333,4346bac
 slice-18-signoff-timing,2026-12-24,nhr_slice,sign-off (slack electrical drc),-4.5,,1.4,,0,3333,4346bac
+slice-signoff-06,2026-12-24,nhr_slice,sign-off (whole run),-9.4,,10.0,0,0,3197,a95e6f5
