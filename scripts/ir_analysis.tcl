@@ -45,54 +45,19 @@ foreach {instance power} $::env(IR_INSTANCE_POWER) {
 }
 
 # bump array
-# bumps stand on a square pitch centred on the outline, and each belongs to the net whose M9 straps pass under it.
-# A bump feeds each of its straps at its own row.
+# the top's supply pins are the bump pads on M9, and each pad feeds its net at the centre of each strap under it
 set feeds(VDD) {}
 set feeds(VSS) {}
 if {$::env(IR_BUMP_PITCH) ne ""} {
-  set pitch $::env(IR_BUMP_PITCH)
-  set die [$block getDieArea]
-  set width [expr {[$die dx] / double($dbu)}]
-  set height [expr {[$die dy] / double($dbu)}]
-  set columns [expr {int($width / $pitch) + 1}]
-  set rows [expr {int($height / $pitch) + 1}]
-  set first_x [expr {[$die xMin] / double($dbu) + ($width - ($columns - 1) * $pitch) / 2}]
-  set first_y [expr {[$die yMin] / double($dbu) + ($height - ($rows - 1) * $pitch) / 2}]
-
   foreach net {VDD VSS} {
-    set straps($net) {}
-    foreach swire [[$block findNet $net] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M9"} {
-          lappend straps($net) [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    foreach terminal [[$block findNet $net] getBTerms] {
+      foreach pin [$terminal getBPins] {
+        foreach box [$pin getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M9"} {
+            lappend feeds($net) [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+              [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+          }
         }
-      }
-    }
-    set straps($net) [lsort -real -unique $straps($net)]
-  }
-
-  for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {$first_x + $column * $pitch}]
-    set owners {}
-    foreach net {VDD VSS} {
-      set under($net) {}
-      foreach strap $straps($net) {
-        if {abs($strap - $x) < $pitch / 2.0} {
-          lappend under($net) $strap
-        }
-      }
-      if {[llength $under($net)]} {
-        lappend owners $net
-      }
-    }
-    puts "bump column $column x [format %.3f $x] nets [join $owners ,] straps [expr {[llength $under(VDD)] + [llength $under(VSS)]}]"
-    if {[llength $owners] != 1} {
-      continue
-    }
-    for {set row 0} {$row < $rows} {incr row} {
-      set y [expr {$first_y + $row * $pitch}]
-      foreach strap $under($owners) {
-        lappend feeds($owners) [list $strap $y]
       }
     }
   }
