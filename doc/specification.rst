@@ -647,13 +647,16 @@ L2. A later RTL change needs a reason from a report, a review or a failing test.
 Power grid and IR drop
 ======================
 
-VDD and VSS bumps alternate on a 50 um pitch over the whole die on M9, about 80 bumps in all. The
-top has wide M9 and M8 straps, M7 straps down to the M6 supply pins of the slices, and a separate
-M1 to M6 grid in the strips and channels. A slice has M1 and M2 rails, M5 straps over the cells and
-macros (the macros' supply pins are on M4) and M6 straps as its supply pins. The M6 straps leave at
-least 75% of the M6 tracks free for signals of the top. A slice is 155 um high, about 2,420 M6
-tracks, of which 75% is about 1,800, and the busiest crossing, the 617 result wires of a column-A
-slice over a column-B slice, takes about a third of them.
+VDD and VSS bumps alternate along the rows and columns of a 50 um array centred on the die, 98
+bumps in all (7 columns by 14 rows, VDD where the column and row numbers from the south-west bump
+add up to an even number). Each bump pad is taken as 16 um square, and the top's supply pins are the
+pieces of M9 strap under the pads of each net. M9 and M8 form one mesh of both nets over the whole
+die, and M7 straps carry the current down to the M6 supply pins of the slices and to a separate M1 to
+M6 grid in the strips and channels. A slice has M1 and M2 rails, M5 straps over the cells and macros
+(the macros' supply pins are on M4) and M6 straps as its supply pins. The M6 straps leave at least
+75% of the M6 tracks free for signals of the top. A slice is 155 um high, about 2,420 M6 tracks, of
+which 75% is about 1,800, and the busiest crossing, the 617 result wires of a column-A slice over a
+column-B slice, takes about a third of them.
 
 The limit is 3% per rail at 1.25 times full-load power. The drops of the two levels add, and
 static drop scales with power. The limit is divided 3 to 1 between the top, whose M8 and M9 straps
@@ -667,7 +670,39 @@ slice            0.6%           0.75%
 sum              2.4%           3.0%
 ================ ============== ================
 
-The full-load IR map uses the power of each macro by the SRAM figures above.
+Grid sizes
+----------
+
+The sizes follow from the current that each step carries at full load, about 1.03 A per rail at 0.7 V
+(730 mW, of which 80 mW is taken by each slice and 90 mW by the top's own cells). Sheet resistances
+are about 0.4 ohm per square from M5 to M9, 0.8 on M2 and 1.3 on M1. A single cut has 17 ohm on V1
+to V3, 12 ohm on V4 and V5, 8 ohm on V6 and V7 and 6 ohm on V8. The budgets are for full load, in
+which the limits are 12.6 mV at the top and 4.2 mV in a slice.
+
+=================== ======================== ============================================ ========
+Step                Current at full load     Grid                                         Budget
+=================== ======================== ============================================ ========
+bump into M9 and M8 21 mA a bump             straps 2.0 um wide every 6.0 um a rail on      6.3 mV
+                                             both layers, 17 x 18 cut V8 arrays
+M7 onto slice pins  114 mA a slice, 3.7 mA   M7 0.544 um wide every 3.6 um a rail, 4 x 7    6.3 mV
+                    a pin strap              cut V6 arrays at every crossing
+slice M6 to M5      66 uA a crossing         M6 0.288 um every 5.4 um, 2 cut V5 arrays      1.0 mV
+slice M5 to rails   up to 50 uA at a clock   M5 0.12 um every 2.7 um a rail, a V2 to V4     3.2 mV
+                    buffer                   stack (20 ohm) at every rail crossing
+=================== ======================== ============================================ ========
+
+A bump spreads its current radially in the mesh, whose sheet resistance per rail is about three
+times that of one layer (1.2 ohm per square), so the drop from a 16 um pad to the edge of its 5,000
+um² share is about 21 mA x 1.2 / 2 pi x ln(40 / 8), or 6.4 mV. The sign-off analysis takes the
+current of each M6 pin strap of a slice at the middle of the strap. That current reaches it from the
+nearest M7 crossings along at most 1.8 um of M6 (1.3 ohm per um) and through their V6 arrays. In the
+slice, the rails reach M5 only through the stacks, so the M5 pitch sets the drop. At 2.7 um a rail, a
+row in the narrowest channel (7 um less two 0.5 um halos) meets at least two straps of each net.
+
+The full-load IR maps of both rails of both levels, at 1.25 times full-load power, are
+``doc/images/ir_top_vdd.png``, ``ir_top_vss.png``, ``ir_slice_vdd.png`` and ``ir_slice_vss.png``.
+They are drawn by ``scripts/ir_map.py`` from the node voltages of the sign-off IR check, with the
+SRAMs at the power of their typical-only views, so they are estimates.
 
 Timing budgets
 ==============
