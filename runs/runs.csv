@@ -52,3 +52,8 @@ top-14-clock-port-and-fast-hold,2026-12-24,koeiachain_nhr,final (after the ECO s
 slice-signoff-04,2026-12-24,nhr_slice,sign-off (whole run),7.8,,9.4,0,0,3317,0aa57a9
 slice-signoff-05,2026-12-24,nhr_slice,sign-off (whole run),7.8,,9.4,0,0,3317,262ffbd
 top-signoff-03,2026-12-24,koeiachain_nhr,sign-off (whole run),-99.6,,-51.8,,6,8232,139d3df
+slice-18-grid,2026-12-24,nhr_slice,final,1.1,0.0,9.4,,0,3332,ea24a78
+slice-18-grid-signoff-checks,2026-12-24,nhr_slice,sign-off (ir slack drc only),-9.4,,10.0,,0,3332,ea24a78
+slice-18-wide-pins,2026-12-24,nhr_slice,final,-216.0,-762.3,10.2,,0,3455,uncommitted
+top-15-grid,2026-12-24,koeiachain_nhr,final (after the ECO stage),-224.2,-100850,-24.1,,0,,5351842
+top-15-old-grid-control,2026-12-24,koeiachain_nhr,ECO stage,-135.4,-148851,-73.2,,0,,uncommitted
