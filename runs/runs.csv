@@ -62,3 +62,8 @@ slice-18-outline-152x165,2026-12-24,nhr_slice,detailed route (violations; stoppe
 slice-18-keep-outs,2026-12-24,nhr_slice,detailed route,0.1,0.0,-5.4,0,0,3333,4346bac
 slice-18-signoff-timing,2026-12-24,nhr_slice,sign-off (slack electrical drc),-4.5,,1.4,,0,3333,4346bac
 slice-signoff-06,2026-12-24,nhr_slice,sign-off (whole run),-9.4,,10.0,0,0,3197,a95e6f5
+slice-19-grid,2026-12-24,nhr_slice,final,1.1,0.0,9.4,,0,3332,ea24a78
+slice-19-grid-signoff-checks,2026-12-24,nhr_slice,sign-off (ir slack drc only),-9.4,,10.0,,0,3332,ea24a78
+slice-19-wide-pins,2026-12-24,nhr_slice,final,-216.0,-762.3,10.2,,0,3455,uncommitted
+top-18-grid,2026-12-24,koeiachain_nhr,final (after the ECO stage),-224.2,-100850,-24.1,,0,,5351842
+top-18-old-grid-control,2026-12-24,koeiachain_nhr,ECO stage,-135.4,-148851,-73.2,,0,,uncommitted
