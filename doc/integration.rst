@@ -102,7 +102,8 @@ The slice abstract blocks M1 to M5 over its whole outline and keeps its M6 strap
 its VDD and VSS pins, so that the top can route over it on M6 between the straps and on M7. M2 and
 M4 stay open along the edges for pin access. The top-level abstract blocks every layer that the top
 uses over its outline, since the level above routes nothing across the block. Its VDD and VSS pins
-are the M9 straps under the bumps. Its data pins are on M4 at the west and east edges, and the scan
+are the pieces of M9 strap under the 16 um bump pads of each net, in the checkerboard bump map of
+the specification (Power grid and IR drop). Its data pins are on M4 at the west and east edges, and the scan
 pins on M3 at the north edge.
 
 The SRAM timing inside the Liberty views rests on typical-only macro models with a 10% derate, so
