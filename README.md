@@ -11,55 +11,60 @@ tables in 13 SRAM macros, resolves one lookup per cycle in a fixed 9-cycle pipel
 ![Top level, placed](doc/images/koeiachain_nhr.png)
 
 **Status: not signed off.** Both levels are synthesized, placed, routed and merged to GDS at full size
-(8 slices of 13 macros). The slice's whole sign-off run passes every check but its static IR drop at
-full load (0.84% against 0.6%, run slice-signoff-05). The top routes with no router violation and its
-whole run (top-signoff-03) passes 23 checks, LVS, the RTL and netlist equivalence, gate simulation, power
-and mutants among them, but misses setup on the grant loop and hold at the fast corner, its port
-registers spread beyond the skew limit at TT and FF, its static IR drop is over its share, and its DRC
-finds M4 spacing markers at the slices' edges. Every
-miss stands in `signoff/pending` with its figure and cause. The RTL is frozen at commit fcca7f3
-(specification, RTL freeze).
+(8 slices of 13 macros). The slice's whole sign-off run (slice-signoff-06, commit a95e6f5) passes 25
+checks, its static IR drop among them (0.42% against 0.6%, with the grid of run slice-19), and misses
+setup by 9.4 ps at SS on its reset input after the re-route. The top's whole run (top-signoff-04,
+commit a95e6f5) is described in `runs/top-signoff-04.rst`: it routes with no router violation and passes
+LVS, equivalence, gate simulation, power and mutants, but misses setup and hold, its VSS drop (1.97%
+against 1.8%) and the skew of its port registers, and its DRC finds M4 spacing markers at the slices'
+edges. Every miss stands in `signoff/pending` with its figure and cause. The RTL is frozen at commit
+fcca7f3 (specification, RTL freeze).
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lookups per 128 cycles, lowest slice | at least 127 | 127 | sign-off bench, test=workload (commit a22846a) |
-| latency, ingress to result | at most 22 cycles | 16 | sign-off bench, test=workload (commit a22846a) |
+| lookups per 128 cycles, lowest slice | at least 127 | 127 | sign-off bench, test=workload (slice-signoff-06) |
+| latency, ingress to result | at most 22 cycles | 16 | sign-off bench, test=workload (slice-signoff-06) |
 | placed setup WNS at SS, slice | no worse than -33 ps | +19.7 ps | runs/slice-16 (bd37a5d) |
 | placed setup WNS at SS, top | no worse than -33 ps | -0.1 ps | runs/top-14 (139d3df) |
-| routed setup / hold at SS and FF, slice | no negative slack | +7.8 ps / +9.4 ps (sign-off) | runs/slice-signoff-03 (bd37a5d) |
-| routed setup / hold, top | no negative slack | -99.6 ps at SS / -13.6 ps at SS, -51.8 ps at FF (sign-off) | runs/top-signoff-03 (139d3df) |
-| router violations, DRC and LVS, slice | none | 0 markers; drc and lvs pass | runs/slice-signoff-05 |
-| router violations, DRC and LVS, top | none | 0 router violations; lvs passes; 6 M4.S.2 markers in the DRC windows drawn, at the slices' edges | runs/top-signoff-03 (139d3df) |
-| whole sign-off, slice | SIGNOFF PASS | FAIL: 26 checks pass, ir fails (0.84% against 0.6%) | runs/slice-signoff-05 (262ffbd) |
-| whole sign-off, top | SIGNOFF PASS | FAIL: 23 checks pass; ir, clocks and levels fail; drc, slack and electrical open under pending rows | runs/top-signoff-03 (139d3df) |
+| routed setup / hold at SS and FF, slice | no negative slack | -9.4 ps / +10.0 ps (sign-off) | runs/slice-signoff-06 (a95e6f5) |
+| routed setup / hold, top | no negative slack | -132.9 ps at SS / -34.7 ps at SS, -28.6 ps at FF (sign-off) | runs/top-signoff-04 (a95e6f5) |
+| router violations, DRC and LVS, slice | none | 0 markers; drc and lvs pass | runs/slice-signoff-06 |
+| router violations, DRC and LVS, top | none | 0 router violations; lvs passes; DRC as in the run record | runs/top-signoff-04 |
+| whole sign-off, slice | SIGNOFF PASS | FAIL: 25 checks pass; slack fails, ir and record failed on rows updated after the run | runs/slice-signoff-06 (a95e6f5) |
+| whole sign-off, top | SIGNOFF PASS | see the run record | runs/top-signoff-04 (a95e6f5) |
+| partition utilization at RTL freeze | 66% | 28.7% (missed after three attempts, see doc/design_review.rst row L2) | runs slice-03, slice-10, slice-17 |
+| top die area (goal) | at most 208,700 um2 | 243,982 um2 (outlines below 153.1 x 169.6 um did not route in detail) | runs/slice-18 |
 | SLVT share | at most 25% of cells | slice 5.8%, top 0.9% | scripts/check_vt.py on the routed slice and placed top (commit f888c92) |
-| partition utilization at RTL freeze | 66% | 28.7% (missed, see doc/design_review.rst row L2) | scripts/check_floorplan.py, run slice-16 |
 | flops behind clock gates | at least 95% | slice 99.94%, top 98.16% | scripts/check_gating.py on the synthesized netlists (commit f888c92) |
-| SRAM enabled only in a cycle that reads or writes it | always | model count met in 5 bench runs (RTL) | `make ce-check` |
-| idle standard-cell power | at most 15% of full load | 1.9% (top 7.3%, slices 0.5%) | scripts/power_workloads.py with the bench of a22846a, on the top routed at 03:54 with estimated wires and the slice of 04:01 |
-| 25% load standard-cell power | at most 40% of full load | 29.2% (top 32.1%, slices 28.4%) | as above |
-| static IR drop at 1.25 x full load | top 2.25%, slice 0.75% | top 9.7% (VSS), slice 1.32% (VSS); estimate with SRAMs by the specification's figures | scripts/ir_map.py on the power run above |
-| static IR drop at full load (sign-off's split) | top 1.8%, slice 0.6% | top 4.7% (VDD), slice 0.84% (VSS) | runs/top-signoff-03, runs/slice-signoff-05 |
+| SRAM enabled only in a cycle that reads or writes it | always | 0 violations and 0 missed enables in every cycle of 5 bench runs; at 25% load 26,242 enabled macro-cycles in 1,792 traffic cycles of 8 slices | `make ce-check` (tests/ce_monitor_tb.sv) |
+| idle standard-cell power | at most 15% of full load | 2.7% (6.8 mW of 257.2 mW) | scripts/power_workloads.py --jobs 4 on the final layouts of commit 139d3df (slice extracted, top wires estimated) |
+| 25% load standard-cell power | at most 40% of full load | 29.6% (76.1 mW) | as above |
+| static IR drop at full load (sign-off's split) | top 1.8%, slice 0.6% | top 1.97% (VSS), slice 0.42% (VDD) | runs/top-signoff-04, runs/slice-signoff-06 |
+| static IR drop at 1.25 x full load, both levels summed | at most 3% per rail | VDD 2.72%, VSS 2.96% (top from a rerun of sign-off's own drop scripts with each slice at 79.9 mW) | runs/top-18-grid, maps in doc/images/ir_*.png |
 | no control output unknown after reset (four-state) | none | none, on synthesized and layout netlists of both levels | scripts/four_state_sim.py (commit 926f6c8) |
+| reset rules (minimum length, first cycle, write slots, random start) | every item | all runs pass | sign-off bench test=reset and test=start, scripts/four_state_sim.py --rtl |
 | flat timing across the hierarchy | no negative slack | -118.5 ps setup at SS, -22.4 ps hold at FF | scripts/flat_timing.py with the final top's extraction (139d3df) |
 
 ## What is closed and what is open
 
 Closed: the specification with its review table, the reference model, the RTL of both levels (frozen),
-the self-checking testbench (all runs pass in the sign-off bench and in the four-state simulator,
-mutants 30 of 30 and 18 of 20 at the top), equivalence of both levels' last netlists with the RTL, both
-levels placed within the placed-timing target, and the slice routed and merged to GDS with its hand-off
-views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), meeting every sign-off check but IR.
+the self-checking testbench with the reset rules (all runs pass in the sign-off bench and in the
+four-state simulator, mutants 30 of 30 and 18 of 20 at the top), equivalence of both levels' netlists
+with the RTL, both levels placed within the placed-timing target, the slice's static IR drop, and the
+hand-off views of both levels (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the
+SDC of each mode).
 
-Open, each listed in `signoff/pending`: the top's routed setup on the grant loop and its hold at the fast
-corner, the skew of its port registers at TT and FF, its slew misses on a few long wires, the M4 spacing
-markers where the top's wires meet the slices' edges, the static IR drop at both levels (and so the top's
-check of the slice's run); the 66% partition utilization (the macros' pins need more free area than 66%
-leaves); keep-outs around the slice's SRAM macros as halos or blockages; and the balance of top scan chain
-3. Not built: an abstract and timing views of the top itself. The power figures come from layouts of the
-morning of 2026-12-24, not from the final ones.
+Open, each listed in `signoff/pending`: the top's setup and hold and the slice's 9.4 ps setup miss; the
+skew of the top's port registers; its slew misses on a few long wires; the M4 spacing markers where the
+top's wires meet the slices' edges; the top's VSS drop; the 66% partition utilization and with it the
+top's die goal; keep-outs around the slice's SRAM macros (built, but left out of the flow for the route
+time they cost); and the balance of top scan chain 3. Three rebuilds of the top's clock tree with the
+trunk split at the mux (runs top-15 to top-17, `runs/top-15-split-trunk.rst`) brought the slices'
+arrivals within 15 ps of each other and setup to -75 ps, but missed hold at thousands of endpoints and
+were taken back. The power figures were measured on the layouts of commit 139d3df, not on the grid
+layouts of a95e6f5, and the flat timing figures also come from 139d3df.
 
 ## Layout of the repository
 
