@@ -52,13 +52,13 @@ each port, with 8 ps of uncertainty.
 Corner      Insertion delay, ``clk`` pin to   Skew of the port registers
             reference edge
 =========== ================================= =====================================
-SS          860 ps                            77 ps from the mean at the most
-TT          630 ps                            110 ps
-FF          493 ps                            120 ps
+SS          909 ps                            62 ps from the mean at the most
+TT          658 ps                            70 ps
+FF          510 ps                            85 ps
 =========== ================================= =====================================
 
 The figures are the mean clock arrival at the port registers and their largest distance from it, as
-the whole sign-off run top-signoff-03 measured them on the routed top (commit 139d3df). The tree is
+the whole sign-off run top-signoff-04 measured them on the routed top (commit a95e6f5). The tree is
 balanced at the slow corner, so the fast corners spread more; the limit of 33 ps is not met yet.
 
 Hand-off views
@@ -119,14 +119,18 @@ and the slices.
 =============== ============================= =================================================
 Workload        Standard cells, typical       With the SRAMs by the specification's figures
 =============== ============================= =================================================
-full load       254 mW                        about 661 mW
-25% load        74 mW (29.2% of full load)    not estimated
-idle            4.8 mW (1.9% of full load)    not estimated
+full load       257.2 mW                      about 664 mW
+25% load        76.1 mW (29.6% of full load)  about 198 mW
+idle            6.8 mW (2.7% of full load)    about 28 mW
 =============== ============================= =================================================
 
-These figures come from ``scripts/power_workloads.py`` with the bench of commit a22846a, on the top
-routed at 03:54 on 2026-12-24 with wires estimated from placement and the slice of 04:01. The SRAMs
-have typical-only views, so every figure that includes them is an estimate.
+These figures come from ``scripts/power_workloads.py --jobs 4`` at TT with the bench of commit 7a3c0b7,
+on the final layouts of commit 139d3df (the slice with its extracted parasitics, the top with wires
+estimated from placement), each over a window of four 128-cycle frames that ends the bench's
+full-load window, the last traffic of the 25% load run and the end of the idle run. A run of the script on
+the grid layouts of commit a95e6f5 had not finished when these notes were written. The SRAMs have
+typical-only views, so every figure that includes them is an estimate. The sign-off command's own power
+check reads 728.3 mW in all at TT over the full-load window (run top-signoff-04).
 
 Port-0 write pacing
 ===================
