@@ -35,6 +35,7 @@ cell area                                   8,232 um2             8,617 um2
 The grid brought the top's drop to within 0.17 points of its share; the worst VSS node is a cell of the
 east strip at the die's south-east corner. The denser M7 and the M8 and M9 mesh raised the global-route
 overflow of the top from 597 to 2,599 gcell edges, and the result registers of slice row 0 now clock
-about 180 ps after the reference edge, which sets the worst setup path. Not run here: the flat timing
-script and the power script on this layout (the power figures of the README come from the layouts of
-commit 139d3df).
+about 180 ps after the reference edge, which sets the worst setup path. The power script (``scripts/power_workloads.py --jobs 3``,
+63 minutes beside this run) read 263.4 mW of standard cells at full load, 77.9 mW (29.6%) at 25% load and
+6.8 mW (2.6%) idle, 670 mW with the SRAM estimate, and passed (96 items). Not run on this layout: the
+flat timing script.

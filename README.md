@@ -39,8 +39,8 @@ fcca7f3 (specification, RTL freeze).
 | SLVT share | at most 25% of cells | slice 5.8%, top 0.9% | scripts/check_vt.py on the routed slice and placed top (commit f888c92) |
 | flops behind clock gates | at least 95% | slice 99.94%, top 98.16% | scripts/check_gating.py on the synthesized netlists (commit f888c92) |
 | SRAM enabled only in a cycle that reads or writes it | always | 0 violations and 0 missed enables in every cycle of 5 bench runs; at 25% load 26,242 enabled macro-cycles in 1,792 traffic cycles of 8 slices | `make ce-check` (tests/ce_monitor_tb.sv) |
-| idle standard-cell power | at most 15% of full load | 2.7% (6.8 mW of 257.2 mW) | scripts/power_workloads.py --jobs 4 on the final layouts of commit 139d3df (slice extracted, top wires estimated) |
-| 25% load standard-cell power | at most 40% of full load | 29.6% (76.1 mW) | as above |
+| idle standard-cell power | at most 15% of full load | 2.6% (6.8 mW of 263.4 mW; 670 mW with the SRAMs by the specification's figures) | scripts/power_workloads.py --jobs 3 at TT on the final layouts of commit a95e6f5, both levels extracted (runs/top-signoff-04) |
+| 25% load standard-cell power | at most 40% of full load | 29.6% (77.9 mW) | as above |
 | static IR drop at full load (sign-off's split) | top 1.8%, slice 0.6% | top 1.97% (VSS), slice 0.42% (VDD) | runs/top-signoff-04, runs/slice-signoff-06 |
 | static IR drop at 1.25 x full load, both levels summed | at most 3% per rail | VDD 2.72%, VSS 2.96% (top from a rerun of sign-off's own drop scripts with each slice at 79.9 mW) | runs/top-18-grid, maps in doc/images/ir_*.png |
 | no control output unknown after reset (four-state) | none | none, on synthesized and layout netlists of both levels | scripts/four_state_sim.py (commit 926f6c8) |
