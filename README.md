@@ -63,8 +63,8 @@ top's die goal; keep-outs around the slice's SRAM macros (built, but left out of
 time they cost); and the balance of top scan chain 3. Three rebuilds of the top's clock tree with the
 trunk split at the mux (runs top-15 to top-17, `runs/top-15-split-trunk.rst`) brought the slices'
 arrivals within 15 ps of each other and setup to -75 ps, but missed hold at thousands of endpoints and
-were taken back. The power figures were measured on the layouts of commit 139d3df, not on the grid
-layouts of a95e6f5, and the flat timing figures also come from 139d3df.
+were taken back. The flat timing figures come from the layouts of commit 139d3df and were not measured
+again on the grid layouts.
 
 ## Layout of the repository
 
@@ -98,7 +98,10 @@ macro-enable monitor, the layout flow of both levels through detailed routing, `
 each placed layout, the project's own checks (database, stage slack and router violations, floorplan and
 scan, SLVT share, clock gating, and the bad cases in `tests/run_cases.sh`), and the equivalence of the
 last netlist of each level with the RTL. A miss fails it unless `signoff/pending` lists it. From a clean
-clone it took 19 minutes on this machine (commit f888c92).
+clone it passed at commit a95e6f5 in 54 minutes, on this machine while a whole sign-off run and the power
+script ran beside it (about three times the cores' load); the slice's denser grid lengthened its detailed
+route from about 3 to 12 minutes, and a run on an idle machine was not measured. Before the grid, CI took
+16 to 19 minutes (commits f888c92 and 7a3c0b7).
 
 Other targets: `make final-nhr_slice views-nhr_slice` builds the slice to GDS with its hand-off views
 (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/nhr_slice/`; `make route-koeiachain_nhr`
