@@ -14,10 +14,10 @@ tables in 13 SRAM macros, resolves one lookup per cycle in a fixed 9-cycle pipel
 (8 slices of 13 macros). The slice's whole sign-off run (slice-signoff-06, commit a95e6f5) passes 25
 checks, its static IR drop among them (0.42% against 0.6%, with the grid of run slice-19), and misses
 setup by 9.4 ps at SS on its reset input after the re-route. The top's whole run (top-signoff-04,
-commit a95e6f5) is described in `runs/top-signoff-04.rst`: it routes with no router violation and passes
-LVS, equivalence, gate simulation, power and mutants, but misses setup and hold, its VSS drop (1.97%
-against 1.8%) and the skew of its port registers, and its DRC finds M4 spacing markers at the slices'
-edges. Every miss stands in `signoff/pending` with its figure and cause. The RTL is frozen at commit
+commit a95e6f5) passes 22 checks, LVS, equivalence, gate simulation, power and mutants among them, and
+meets its VDD drop share (1.75%), but misses setup (-133 ps) and hold (-35 ps), its VSS drop (1.97%
+against 1.8%), the skew of its port registers and the slew limit at 9 pins, and its DRC finds 10 M4
+spacing markers at the slices' edges. Every miss stands in `signoff/pending` with its figure and cause. The RTL is frozen at commit
 fcca7f3 (specification, RTL freeze).
 
 ## Targets and measured results
@@ -31,9 +31,9 @@ fcca7f3 (specification, RTL freeze).
 | routed setup / hold at SS and FF, slice | no negative slack | -9.4 ps / +10.0 ps (sign-off) | runs/slice-signoff-06 (a95e6f5) |
 | routed setup / hold, top | no negative slack | -132.9 ps at SS / -34.7 ps at SS, -28.6 ps at FF (sign-off) | runs/top-signoff-04 (a95e6f5) |
 | router violations, DRC and LVS, slice | none | 0 markers; drc and lvs pass | runs/slice-signoff-06 |
-| router violations, DRC and LVS, top | none | 0 router violations; lvs passes; DRC as in the run record | runs/top-signoff-04 |
+| router violations, DRC and LVS, top | none | 0 router violations; lvs passes; 10 M4.S.2 markers in the DRC windows drawn, at the slices' east edges | runs/top-signoff-04 (a95e6f5) |
 | whole sign-off, slice | SIGNOFF PASS | FAIL: 25 checks pass; slack fails, ir and record failed on rows updated after the run | runs/slice-signoff-06 (a95e6f5) |
-| whole sign-off, top | SIGNOFF PASS | see the run record | runs/top-signoff-04 (a95e6f5) |
+| whole sign-off, top | SIGNOFF PASS | FAIL: 22 checks pass; record fails; ir, drc, slack, clocks, electrical, levels and goals open under pending rows | runs/top-signoff-04 (a95e6f5) |
 | partition utilization at RTL freeze | 66% | 28.7% (missed after three attempts, see doc/design_review.rst row L2) | runs slice-03, slice-10, slice-17 |
 | top die area (goal) | at most 208,700 um2 | 243,982 um2 (outlines below 153.1 x 169.6 um did not route in detail) | runs/slice-18 |
 | SLVT share | at most 25% of cells | slice 5.8%, top 0.9% | scripts/check_vt.py on the routed slice and placed top (commit f888c92) |
