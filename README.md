@@ -8,7 +8,7 @@ tables in 13 SRAM macros, resolves one lookup per cycle in a fixed 9-cycle pipel
 616-bit result with a stack of up to 16 words. The top (`koeiachain_nhr`) is laid out in ASAP7 for
 1.5 GHz at the SS corner. The specification, interface and integration notes are in `doc/`.
 
-![Top level, placed](doc/images/koeiachain_nhr.png)
+![Top level, placed (commit a95e6f5)](doc/images/koeiachain_nhr.png)
 
 **Status: not signed off.** Both levels are synthesized, placed, routed and merged to GDS at full size
 (8 slices of 13 macros). The slice's whole sign-off run (slice-signoff-06, commit a95e6f5) passes 25
@@ -45,7 +45,7 @@ fcca7f3 (specification, RTL freeze).
 | static IR drop at 1.25 x full load, both levels summed | at most 3% per rail | VDD 2.72%, VSS 2.96% (top from a rerun of sign-off's own drop scripts with each slice at 79.9 mW) | runs/top-18-grid, maps in doc/images/ir_*.png |
 | no control output unknown after reset (four-state) | none | none, on synthesized and layout netlists of both levels | scripts/four_state_sim.py (commit 926f6c8) |
 | reset rules (minimum length, first cycle, write slots, random start) | every item | all runs pass | sign-off bench test=reset and test=start, scripts/four_state_sim.py --rtl |
-| flat timing across the hierarchy | no negative slack | -118.5 ps setup at SS, -22.4 ps hold at FF | scripts/flat_timing.py with the final top's extraction (139d3df) |
+| flat timing across the hierarchy | no negative slack | -224.2 ps setup at SS (the flow's own extraction, against sign-off's -133 ps), -24.1 ps hold at SS, -20.6 ps at FF | scripts/flat_timing.py with the final top's extraction (a95e6f5) |
 
 ## What is closed and what is open
 
@@ -63,8 +63,7 @@ top's die goal; keep-outs around the slice's SRAM macros (built, but left out of
 time they cost); and the balance of top scan chain 3. Three rebuilds of the top's clock tree with the
 trunk split at the mux (runs top-15 to top-17, `runs/top-15-split-trunk.rst`) brought the slices'
 arrivals within 15 ps of each other and setup to -75 ps, but missed hold at thousands of endpoints and
-were taken back. The flat timing figures come from the layouts of commit 139d3df and were not measured
-again on the grid layouts.
+were taken back.
 
 ## Layout of the repository
 
