@@ -9,7 +9,8 @@ synth_run = $(SYNTH) tools/synth.tcl > $(1) 2>&1
 
 # layout: one OpenROAD script a stage
 # $(call pnr_run,SCRIPT,LOG,THREADS)
-pnr_run = $(PNR) -exit -no_init -no_splash -threads $(3) $(1) > $(2) 2>&1
+PNR_HOOKS_FILE := tools/pnr_hooks.tcl
+pnr_run = PNR_HOOKS=$(CURDIR)/$(PNR_HOOKS_FILE) $(PNR) -exit -no_init -no_splash -threads $(3) $(1) > $(2) 2>&1
 
 # simulation in four states
 # $(call sim_run,FILE_LIST,TOP,SEED,LOG)
@@ -26,6 +27,9 @@ TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV)
 synth_summary = grep -h 'FLOW-040' $(1)
 # $(call groute_summary,LOG)
 groute_summary = grep -h 'GRT-9010\|GRT-9011\|^worst slack\|^tns' $(1)
+# the last COUNT result lines of a layout stage: overflow, tree, router and antenna lines, wiring and timing
+# $(call pnr_summary,LOG,COUNT)
+pnr_summary = grep -h 'GRT-9010\|GRT-9011\|CTS-0901\|DRT-\|ANT-\|^wiring faults\|^worst slack\|^tns' $(1) | tail -$(2)
 
 # simulation with extra files and plusargs
 # $(call sim_run_with,FILE_LIST,EXTRA_FILES,TOP,SEED,PLUSARGS,LOG)

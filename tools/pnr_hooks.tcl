@@ -1,0 +1,22 @@
+# Procedures around the layout tool's own commands, beyond OpenROAD's.
+# The flow's stage scripts source this file through PNR_HOOKS and reach those commands only here,
+# so that a layout tool with OpenROAD's commands alone needs a new copy of this file and nothing else.
+
+# wiring check by metal alone (opens, dead ends, rings); prints and returns the fault count
+proc wiring_check {} {
+  set faults [check_wiring]
+  puts "wiring faults $faults"
+  return $faults
+}
+
+# repair of setup, hold and limits on extracted wires, each round routed and extracted again,
+# with rounds that make timing worse taken back
+#   extraction    options of extract_parasitics
+#   setup_margin  setup slack aimed at, in the constraints' time unit
+#   hold_margin   hold slack aimed at
+#   rounds        most rounds
+#   route_args    options of detailed_route
+proc routed_timing_repair {extraction setup_margin hold_margin rounds route_args} {
+  repair_routed_timing -extract_args $extraction -setup_margin $setup_margin -hold_margin $hold_margin \
+    -rounds $rounds -route_args $route_args
+}
