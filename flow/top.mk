@@ -26,7 +26,7 @@ $(TOP_NETLIST): $(TOP_BUILD)/synth.stamp
 	  SYNTH_LIBERTY="$(LIBS_SS)" SYNTH_MACRO_LIBERTY="$(TOP_SLICE_LIB)" SYNTH_DONT_USE="$(DONT_USE)" \
 	  SYNTH_SDC=$(TOP_FUNC_SDC) SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_THREADS=$(TOP_THREADS) \
 	  $(call synth_run,$(TOP_BUILD)/logs/synth.log) || { tail -20 $(TOP_BUILD)/logs/synth.log; exit 1; }
-	@grep -h 'FLOW-040' $(TOP_BUILD)/logs/synth.log; cat $(dir $@)vt.rpt
+	@$(call synth_summary,$(TOP_BUILD)/logs/synth.log); cat $(dir $@)vt.rpt
 
 # layout stages, one script and one database each
 TOP_PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(TOP_THREADS) OUT_DIR=$(TOP_BUILD) \
@@ -58,9 +58,9 @@ $(eval $(call top_stage,stitch,$(TOP_BUILD)/4_global.odb,GATE_LIMIT=$(TOP_GATE_L
 $(eval $(call top_stage,detail,$(TOP_BUILD)/5_stitched.odb))
 $(eval $(call top_stage,groute,$(TOP_BUILD)/6_placed.odb))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/6_placed.odb))
-$(eval $(call top_stage,route,$(TOP_BUILD)/8_cts.odb,ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)))
-$(eval $(call top_stage,eco,$(TOP_BUILD)/9_route.odb $(TOP_SLICE_LIB_FAST),ECO_ROUNDS=$(TOP_ECO_ROUNDS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST)))
-$(eval $(call top_stage,final,$(TOP_BUILD)/10_eco.odb))
+$(eval $(call top_stage,route,$(TOP_BUILD)/8_cts.odb $(PNR_HOOKS_FILE),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/9_route.odb $(TOP_SLICE_LIB_FAST) $(PNR_HOOKS_FILE),ECO_ROUNDS=$(TOP_ECO_ROUNDS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST)))
+$(eval $(call top_stage,final,$(TOP_BUILD)/10_eco.odb $(PNR_HOOKS_FILE)))
 
 # $(call top_run,NAME,EXTRA_ENV)
 define top_run
@@ -97,28 +97,28 @@ $(TOP_BUILD)/6_placed.def: $(TOP_BUILD)/6_placed.odb
 # global route, for congestion and wire timing
 $(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/groute.stamp
 	$(call top_run,groute)
-	@grep -h 'GRT-9010\|GRT-9011\|^worst slack\|^tns' $(TOP_BUILD)/logs/groute.log
+	@$(call groute_summary,$(TOP_BUILD)/logs/groute.log)
 
 # clock tree, with the constraints read again behind it
 $(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/cts.stamp
 	$(call top_run,cts)
-	@grep -h 'CTS-0901\|^worst slack\|^tns' $(TOP_BUILD)/logs/cts.log
+	@$(call pnr_summary,$(TOP_BUILD)/logs/cts.log,6)
 
 # global and detailed routing
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/route.stamp
 	$(call top_run,route,ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
-	@grep -h 'DRT-\|^worst slack\|^tns' $(TOP_BUILD)/logs/route.log | tail -5
+	@$(call pnr_summary,$(TOP_BUILD)/logs/route.log,5)
 
 # repair on the routed database, hold at the fast corner too
 $(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/eco.stamp
 	$(call top_run,eco,ECO_ROUNDS=$(TOP_ECO_ROUNDS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST))
-	@grep -h 'DRT-9905\|^worst slack\|^tns' $(TOP_BUILD)/logs/eco.log | tail -4
+	@$(call pnr_summary,$(TOP_BUILD)/logs/eco.log,4)
 
 # final layout: fill, checks, netlist
 TOP_FINAL := $(TOP_BUILD)/final/$(TOP)
 $(TOP_FINAL).odb: $(TOP_BUILD)/final.stamp
 	$(call top_run,final)
-	@grep -h '^worst slack\|^tns\|DRT-9905\|ANT-' $(TOP_BUILD)/logs/final.log | tail -6
+	@$(call pnr_summary,$(TOP_BUILD)/logs/final.log,6)
 
 $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef: $(TOP_FINAL).odb
 

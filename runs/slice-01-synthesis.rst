@@ -4,8 +4,8 @@ First full synthesis of the slice
 ``make synth-nhr_slice`` on the committed slice RTL (e60770c), at the slow corner with the RVT, LVT and SLVT
 libraries, registers kept by name and polarity and the instantiated clock gates held::
 
-  Note: [FLOW-040] 13167 cells, 4492 of them registers, area 15883.0; the clock of 667 ps is met with 1 ps to
-  spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+  synthesis summary: 13,167 cells, 4,492 of them registers, area 15,883.0 um2; the 667 ps clock met with 1 ps
+  to spare by the synthesis estimate of the layout (wires, clock tree, buffers at the ports)
 
 Of the area, 14,044.8 um2 are the 13 macros, so the standard cells take 1,838 um2 before scan, taps, the
 tree and repair. The plan expected about 38,000 cells and 5,600 um2 of cells after all of these; the RTL

@@ -8,14 +8,14 @@ cell area at 66%; the second kept the plan's 7 um channels and 27 um band.
 
 Run at 66% (channels scaled to 3.35 um, band to 13 um, core 130.5 x 139.3 um)::
 
-  [WARNING GRT-9012] 85% of the die asks for more than detailed routing can fill, up to 575% near (41.0, 62.7) um.
-  [WARNING GRT-1285] 2054 nets must cross the edge of the area from (44.5, 0.0) to (93.5, 140.4) um, but at these
+  global route: demand over detailed-route capacity on 85% of the die, up to 575% near (41.0, 62.7) um;
+  2054 nets must cross the edge of the area from (44.5, 0.0) to (93.5, 140.4) um, but at these
   settings the router counts 967 tracks across it
 
 Run with the plan's sizes (core 144.9 x 153.4 um, 31% utilization)::
 
-  [WARNING GRT-9012] 46% of the die asks for more than detailed routing can fill, up to 410% near (78.7, 70.7) um.
-  [WARNING GRT-1285] 857 nets must cross the edge of the area from (80.4, 70.1) to (88.3, 154.4) um, but at these
+  global route: demand over detailed-route capacity on 46% of the die, up to 410% near (78.7, 70.7) um;
+  857 nets must cross the edge of the area from (80.4, 70.1) to (88.3, 154.4) um, but at these
   settings the router counts 375 tracks across it
 
 The macros block M1 to M4 and the slice has no horizontal signal layer above M4, so a channel can be left

@@ -4,7 +4,7 @@ Clock tree and the early macro clock
 ``make cts-nhr_slice`` on the placement of slice-04. The tree builder, with clock wires priced on M5 and no
 inverters, gave::
 
-  [INFO CTS-0901]  Latency 442.0 - 480.6 ps, skew 38.6 ps, largest slew at a register 111.3 ps, wire 10402 um
+  clock tree: latency 442.0 - 480.6 ps, skew 38.6 ps, largest slew at a register 111.3 ps, wire 10402 um
 
 It left the macros 15 to 44 ps after the mean of the registers (``reports/cts_macro_clocks.rpt``), where the
 plan wants them about 60 ps ahead, for the 50 ps hold on the macro inputs. Three ways of moving the macros'

@@ -29,7 +29,7 @@ route did. Router violations stayed where the wires crowd: the west end of the w
 pins enter; the write band above the mouths of channels 2-3 and 4-5; and the band under channel 6-7 next to
 the output pocket, where the expansion data leave the channel into the merge::
 
-  [WARNING DRT-9910] 8314 violations are left after 6 rounds; this layout does not close.
+  detailed route: 8,314 violations left after 6 rounds, not converging
 
 =====================  ==============  ==============
 figure                 first run       second run

@@ -21,8 +21,8 @@ Global route was far better than with the columns. No gcell edge was short, and 
 only four paths failed, all of them the tunnel's write data. Their registers stood in the free corner west of
 the tunnel, about 40 um from their pins along the top band, the worst of them driving 44 fF with no buffer::
 
-  [WARNING GRT-9012] 17% of the die asks for more than detailed routing can fill, up to 147% near (52.4, 128.8) um.
-  With 2480 tracks over 115% and 0 gcell edges short of free tracks (0.2 tracks a crowded gcell), most such dies close.
+  global route: demand over detailed-route capacity on 17% of the die, up to 147% near (52.4, 128.8) um;
+  2,480 tracks over 115%, 0 gcell edges short of free tracks (0.2 tracks a crowded gcell)
   u_nhg_level.entry_write_data_tunnel[27] -> u_tunnel.u_macro   -87.45
 
 The detailed router then stopped before its first pass::

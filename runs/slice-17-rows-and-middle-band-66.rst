@@ -58,9 +58,8 @@ at 57.7% and the global router found three fifths of the slice over capacity, mo
   M2              154281        105110           68.13%             7 /  0 / 28469
   M4              187363        136528           72.87%             7 /  0 / 26716
   Total          1225276        580283           47.36%            14 /  4 / 55232
-  [WARNING GRT-9012] 61% of the die asks for more than detailed routing can fill, up to 483% near
-  (110.6, 5.7) um. With 84343 tracks over 115% and 49958 gcell edges short of free tracks (2.3 tracks a
-  crowded gcell), it is unlikely to close
+  global route: demand over detailed-route capacity on 61% of the die, up to 483% near (110.6, 5.7) um;
+  84,343 tracks over 115%, 49,958 gcell edges short of free tracks (2.3 tracks a crowded gcell)
 
 The congestion map (``build/nhr_slice/reports/congestion_66.png``) shows the middle band, the write band
 and all four channels over capacity along their whole length.

@@ -12,8 +12,8 @@ less than 8 um for the row channels, so the floorplan now narrows them (4.7 um a
 
 The first placement missed by 235 ps, and repair gave up early::
 
-  [INFO RSZ-9960] The target was taken to be out of reach: at the pace of the first steps over 10 % of the period
-  would stay missed. Fewer steps were taken ...
+  repair: the target judged out of reach (over 10% of the period would stay missed at the pace of the first
+  steps), so fewer steps were taken
   u_slice5 -> scan_out[28]   -235.4
   u_slice2 -> u_result_port2.out_data[419]   -155.6
 

@@ -13,9 +13,9 @@ hold repair had put thousands of buffers into row 1 of the east strip (BUFx2 and
 
 With the gate copies of run top-07 (hold -151 ps, fewer hold buffers) the route nearly closed::
 
-  [WARNING DRT-9910] 21 violations are left after 20 rounds; this call does not close the route.
+  detailed route: 21 violations left after 20 rounds
   Violations left: 12 Short on M6, 4 Metal Spacing on M5, 2 Lef58EolKeepOut on M4, 1 Corner Spacing on M3, ...
-  [INFO DRT-9905] check_wiring: 0 faults.
+  wiring check: 0 faults.
 
 ===============================================  ===========  ===============
 figure                                           first tree   gate copies

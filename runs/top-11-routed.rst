@@ -14,8 +14,7 @@ Four changes since run top-10, each from what that run and its tree showed:
 - The test pins moved from M5 to M3, which the grid leaves free, at the layer's own width. On M5 two of them stood
   0.05 um from a channel strap; at 0.024 um on M3 every one of them broke the width table and minimum area::
 
-    [WARNING DRT-9952] 82 violation(s) show only when the ports are taken away, as laycheck also judges
-    (first: net scan_out[0]).
+    detailed route: 82 violations that show only with the ports taken away (first: net scan_out[0])
 
 Figures of the final run at SS, functional mode:
 
@@ -28,7 +27,7 @@ global route overflow (tracks)               257
 clock tree: register latency                 1,073 to 1,349 ps
 after the tree: WNS / TNS / hold (ps)        -454.3 / -132,651 / -224.6
 router violations after detailed route       0
-check_wiring faults                          0
+wiring check faults                          0
 extracted WNS / TNS / hold (ps)              -399.2 / -188,246 / -238.2
 design area, slices included (um2)           211,949
 ===========================================  =============

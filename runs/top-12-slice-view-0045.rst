@@ -15,7 +15,7 @@ placed WNS, scan ports left out (ps)               -62.7 (1 end)
 global route overflow (tracks)                     210
 clock tree: register latency                       1,121 to 1,412 ps, 97 delay cells
 after the tree: WNS / TNS / hold (ps)              -609.7 / -174,649 / -180.5
-router violations, check_wiring faults             0, 0
+router violations, wiring check faults             0, 0
 extracted WNS / TNS / hold (ps)                    -443.4 / -679,061 / -267.6
 design area, slices included (um2)                 215,661
 =================================================  =================================

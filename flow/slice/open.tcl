@@ -1,4 +1,6 @@
 source flow/slice/report.tcl
+# the layout tool's own commands, reached through procedures (wiring_check, routed_timing_repair)
+source $::env(PNR_HOOKS)
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(SRAM_LEFS)] {

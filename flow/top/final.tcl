@@ -17,7 +17,7 @@ check_placement
 # checks on the routed top: antennas, the router's own rule check, wiring
 check_antennas -report_file $reports/final_antennas.rpt
 detailed_route -check_only -output_drc $reports/final_drc.rpt
-check_wiring
+wiring_check
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max
