@@ -120,15 +120,32 @@ $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/route.stamp
 .PHONY: route-$(SLICE)
 route-$(SLICE): $(SLICE_BUILD)/route.odb
 
+# repair on the routed database, on extracted wires, each round routed again
+SLICE_ECO_SETUP_MARGIN := 15
+SLICE_ECO_ROUNDS := 3
+SLICE_ECO_SETTINGS = $(SLICE_PNR_SETTINGS) 'hold=$(SLICE_HOLD_MARGIN) setup=$(SLICE_ECO_SETUP_MARGIN) rounds=$(SLICE_ECO_ROUNDS) limit=$(SLICE_ROUTE_TIME_LIMIT)'
+SLICE_ECO_INPUTS = $(SLICE_BUILD)/route.odb $(SLICE_PNR_COMMON) flow/slice/eco.tcl $(PNR_HOOKS_FILE)
+
+$(SLICE_BUILD)/eco.stamp: FORCE $(SLICE_ECO_INPUTS)
+	$(call stamp,$@,$(SLICE_ECO_INPUTS),$(SLICE_ECO_SETTINGS))
+
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.stamp
+	$(call slice_stage,eco,flow/slice/eco.tcl,STAGE_INPUT=$(SLICE_BUILD)/route.odb CLOCK_TREE_BUILT=1 \
+	  HOLD_MARGIN=$(SLICE_HOLD_MARGIN) ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_ROUNDS=$(SLICE_ECO_ROUNDS) \
+	  ROUTE_TIME_LIMIT=$(SLICE_ROUTE_TIME_LIMIT))
+
+.PHONY: eco-$(SLICE)
+eco-$(SLICE): $(SLICE_BUILD)/eco.odb
+
 # final layout: fill, checks, netlist
 SLICE_FINAL := $(SLICE_BUILD)/final/$(SLICE)
-SLICE_FINAL_INPUTS = $(SLICE_BUILD)/route.odb $(SLICE_PNR_COMMON) flow/slice/final.tcl
+SLICE_FINAL_INPUTS = $(SLICE_BUILD)/eco.odb $(SLICE_PNR_COMMON) flow/slice/final.tcl
 
 $(SLICE_BUILD)/final.stamp: FORCE $(SLICE_FINAL_INPUTS)
 	$(call stamp,$@,$(SLICE_FINAL_INPUTS),$(SLICE_PNR_SETTINGS))
 
 $(SLICE_FINAL).odb: $(SLICE_BUILD)/final.stamp
-	$(call slice_stage,final,flow/slice/final.tcl,STAGE_INPUT=$(SLICE_BUILD)/route.odb CLOCK_TREE_BUILT=1)
+	$(call slice_stage,final,flow/slice/final.tcl,STAGE_INPUT=$(SLICE_BUILD)/eco.odb CLOCK_TREE_BUILT=1)
 
 $(SLICE_FINAL).def $(SLICE_FINAL).v: $(SLICE_FINAL).odb
 

@@ -13,6 +13,8 @@ check_placement
 check_antennas -report_file $::env(BUILD_DIR)/reports/final_antennas.rpt
 detailed_route -check_only -output_drc $::env(BUILD_DIR)/reports/final_drc.rpt
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 stage_report final
 
 write_db $final/$::env(DESIGN).odb

@@ -23,6 +23,10 @@ write_db $::env(BUILD_DIR)/groute.odb
 detailed_route -output_drc $::env(BUILD_DIR)/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 \
   -droute_time_limit $::env(ROUTE_TIME_LIMIT)
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# the port budgets' reference register is chosen when the constraints are read: choose it again on
+# extracted wires, as sign-off does
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 stage_report route_before_sizing
 
 # sizing on extracted wires

@@ -9,9 +9,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # repair on extracted wires, each round routed and extracted again
 set extraction "-ext_model_file $platform/rcx_patterns.rules"
-repair_routed_timing -extract_args $extraction -hold_margin 5 -rounds $::env(ECO_ROUNDS) \
-  -route_args "-droute_end_iter $::env(ROUTE_ITERATIONS)"
-check_wiring
+routed_timing_repair $extraction 0 5 $::env(ECO_ROUNDS) "-droute_end_iter $::env(ROUTE_ITERATIONS)"
+wiring_check
 
 set reports $::env(OUT_DIR)/reports
 extract_parasitics -for_timing {*}$extraction
