@@ -68,3 +68,5 @@ slice-19-wide-pins,2026-12-24,nhr_slice,final,-216.0,-762.3,10.2,,0,3455,uncommi
 top-18-grid,2026-12-24,koeiachain_nhr,final (after the ECO stage),-224.2,-100850,-24.1,,0,,5351842
 top-18-old-grid-control,2026-12-24,koeiachain_nhr,ECO stage,-135.4,-148851,-73.2,,0,,uncommitted
 top-signoff-04,2026-12-24,koeiachain_nhr,sign-off (whole run),-132.9,,-34.7,,10,8617,a95e6f5
+slice-20-eco-and-reference,2026-12-24,nhr_slice,final (after the ECO stage),7.7,0.0,10.1,,0,3330,2c8cdf8
+slice-signoff-07,2026-12-24,nhr_slice,sign-off (whole run),13.9,,10.0,0,0,3195,2c8cdf8
