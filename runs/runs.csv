@@ -70,3 +70,4 @@ top-18-old-grid-control,2026-12-24,koeiachain_nhr,ECO stage,-135.4,-148851,-73.2
 top-signoff-04,2026-12-24,koeiachain_nhr,sign-off (whole run),-132.9,,-34.7,,10,8617,a95e6f5
 slice-20-eco-and-reference,2026-12-24,nhr_slice,final (after the ECO stage),7.7,0.0,10.1,,0,3330,2c8cdf8
 slice-signoff-07,2026-12-24,nhr_slice,sign-off (whole run),13.9,,10.0,0,0,3195,2c8cdf8
+top-19-abstract-bands,2026-12-24,koeiachain_nhr,detailed route (failed: 3072 violations),-118.1,-72194,-58.7,,3072,,f9af381
