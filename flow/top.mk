@@ -43,6 +43,8 @@ TOP_GRID_SETTINGS = BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_PAD=$(TOP_BUMP_PAD) GRID_U
 TOP_GATE_LIMIT := 24
 TOP_ROUTE_ITERATIONS := 20
 TOP_ECO_ROUNDS := 4
+TOP_ECO_HOLD_ROUNDS := 2
+TOP_ECO_HOLD_SETUP_FLOOR := -1000
 
 # $(call top_stage,NAME,DATABASE_IN,STAGE_SETTINGS)
 define top_stage
@@ -59,7 +61,7 @@ $(eval $(call top_stage,detail,$(TOP_BUILD)/5_stitched.odb))
 $(eval $(call top_stage,groute,$(TOP_BUILD)/6_placed.odb))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/6_placed.odb))
 $(eval $(call top_stage,route,$(TOP_BUILD)/8_cts.odb $(PNR_HOOKS_FILE),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)))
-$(eval $(call top_stage,eco,$(TOP_BUILD)/9_route.odb $(TOP_SLICE_LIB_FAST) $(PNR_HOOKS_FILE),ECO_ROUNDS=$(TOP_ECO_ROUNDS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST)))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/9_route.odb $(TOP_SLICE_LIB_FAST) $(PNR_HOOKS_FILE),ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_HOLD_ROUNDS=$(TOP_ECO_HOLD_ROUNDS) ECO_HOLD_SETUP_FLOOR=$(TOP_ECO_HOLD_SETUP_FLOOR) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST)))
 $(eval $(call top_stage,final,$(TOP_BUILD)/10_eco.odb $(PNR_HOOKS_FILE)))
 
 # $(call top_run,NAME,EXTRA_ENV)
@@ -111,7 +113,7 @@ $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/route.stamp
 
 # repair on the routed database, hold at the fast corner too
 $(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/eco.stamp
-	$(call top_run,eco,ECO_ROUNDS=$(TOP_ECO_ROUNDS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST))
+	$(call top_run,eco,ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_HOLD_ROUNDS=$(TOP_ECO_HOLD_ROUNDS) ECO_HOLD_SETUP_FLOOR=$(TOP_ECO_HOLD_SETUP_FLOOR) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST))
 	@$(call pnr_summary,$(TOP_BUILD)/logs/eco.log,4)
 
 # final layout: fill, checks, netlist

@@ -10,6 +10,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # repair on extracted wires, each round routed and extracted again
 set extraction "-ext_model_file $platform/rcx_patterns.rules"
 routed_timing_repair $extraction 0 5 $::env(ECO_ROUNDS) "-droute_end_iter $::env(ROUTE_ITERATIONS)"
+
+# hold rounds judged on hold and limits alone
+# The repair above undoes a round that loses total setup slack, even one that mends every hold miss and keeps
+# the worst setup slack (run top-20: hold -36 to +0.2 ps, setup WNS unchanged, total 3% worse). Aimed at a setup
+# slack far below the worst miss, no setup end counts as failing, so these rounds are kept for what they do to
+# hold and limits; setup is still repaired where a round breaks it.
+routed_timing_repair $extraction $::env(ECO_HOLD_SETUP_FLOOR) 5 $::env(ECO_HOLD_ROUNDS) \
+  "-droute_end_iter $::env(ROUTE_ITERATIONS)"
 wiring_check
 
 set reports $::env(OUT_DIR)/reports
