@@ -21,7 +21,8 @@ miss under it (the slice's own run passes), and ``record`` on the new figures; `
 The same flow that gave run top-signoff-04 (-133 ps) gives -221 ps here. The top was synthesized again
 against the slice's new timing view, and every stage after it differs. The worst path now starts at an
 ingress input: its budget counts from the sign-off reference register (``u_result_port5.out_data[256]``,
-clocked at 1,003 ps at SS), while the queue register it ends at clocks about 200 ps earlier. Sign-off's
+clocked at 1,003 ps at SS), while the queue register it ends at clocks at 851 ps, 152 ps earlier, and the
+path carries two hold buffers. Sign-off's
 reference is the register nearest the mean arrival of every register, four fifths of them inside the
 slices; the flow, which times the slices by their views, picks its reference from the top's registers
 alone, about 140 ps earlier at SS on the layout of run top-signoff-04. The repair therefore aims at
