@@ -52,13 +52,13 @@ each port, with 8 ps of uncertainty.
 Corner      Insertion delay, ``clk`` pin to   Skew of the port registers
             reference edge
 =========== ================================= =====================================
-SS          909 ps                            62 ps from the mean at the most
-TT          658 ps                            70 ps
-FF          510 ps                            85 ps
+SS          932 ps                            53 ps from the mean at the most
+TT          678 ps                            81 ps
+FF          528 ps                            94 ps
 =========== ================================= =====================================
 
 The figures are the mean clock arrival at the port registers and their largest distance from it, as
-the whole sign-off run top-signoff-04 measured them on the routed top (commit a95e6f5). The tree is
+the whole sign-off run top-signoff-06 measured them on the routed top (commit 1099647). The tree is
 balanced at the slow corner, so the fast corners spread more; the limit of 33 ps is not met yet.
 
 Hand-off views
@@ -160,3 +160,25 @@ Scan
 The block has 40 scan chains of about 1,600 flops each (first estimate), 8 in the top and 4 in
 each slice, shifted by ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1. The chain numbering
 is given in the *Koeiachain-NHR interface*, section Top-level ports.
+
+Status and open items
+=====================
+
+The slice (``nhr_slice``) is signed off: its whole sign-off run and its release run both give SIGNOFF
+PASS on the layout of commit 2c8cdf8 (run slice-signoff-07). The top (``koeiachain_nhr``) is not signed
+off; its last whole run is top-signoff-06 (commit 1099647). Each open item stands in ``signoff/pending``
+with its figure and cause:
+
+* setup at SS, -221 ps (ingress input into a port queue register), and hold, -5 ps at SS and -15 ps at
+  FF on slice outputs into the top's result and scan registers;
+* the skew of the port registers around the reference edge (53, 81 and 94 ps against 33 ps), which
+  chip-level timing of the port budgets must allow for until it is closed;
+* slew over 0.32 ns at 81 pins at SS, 70 of them scan-enable pins on one branch of the scan-enable tree;
+* static IR drop of the top's share, 1.98% (VDD) and 1.85% (VSS) against 1.8% at full load;
+* M4 line-end spacing markers where top wires meet a slice's east edge;
+* the die area of 243,982 um2 against the goal of 208,700 um2, with the slice at 28.7% utilization
+  against 66%, and the top's scan chain 3 shorter than the others (838 flops against 1,107 to 1,407);
+* no instance halos around the slice's SRAM macros in the delivered DEF (placement regions keep cells
+  off them).
+
+The SRAM macros have typical-only timing views, so every path through them is an estimate at SS and FF.

@@ -73,3 +73,4 @@ slice-signoff-07,2026-12-24,nhr_slice,sign-off (whole run),13.9,,10.0,0,0,3195,2
 top-19-abstract-bands,2026-12-24,koeiachain_nhr,detailed route (failed: 3072 violations),-118.1,-72194,-58.7,,3072,,f9af381
 top-20-hold-rounds,2026-12-24,koeiachain_nhr,ECO stage (trial),-223.0,-166440,-1.5,,0,,1099647
 top-signoff-05,2026-12-24,koeiachain_nhr,sign-off (whole run),-220.8,,-39.1,,2,,dded9c4
+top-signoff-06,2026-12-24,koeiachain_nhr,sign-off (whole run),-221.5,,-14.7,,2,8938,1099647
