@@ -40,3 +40,13 @@ not catch; they stay listed as misses of the bench, not of the design:
 * 96: ``!malformed`` stuck at 1 in the chain level's ``wellformed``, and 101: ``entry_lookup_valid`` stuck
   at 1 in ``entry_lookup_valid && wellformed``. A lookup of a malformed chain entry in a cycle without a
   valid lookup would show them; the bench has no such case yet.
+
+Release run
+-----------
+
+``signoff run signoff/nhr_slice.toml --release --out build/signoff/nhr_slice-release`` on the same layout
+(commit 2c8cdf8), with the release bars and nothing allowed open: report ``release: true``, verdict::
+
+  SIGNOFF PASS nhr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The slice is ready for release; release 1.0 of the block waits for the top.
