@@ -119,17 +119,17 @@ and the slices.
 =============== ============================= =================================================
 Workload        Standard cells, typical       With the SRAMs by the specification's figures
 =============== ============================= =================================================
-full load       263.4 mW                      about 670 mW
-25% load        77.9 mW (29.6% of full load)  about 200 mW
-idle            6.8 mW (2.6% of full load)    about 28 mW
+full load       262.5 mW                      about 670 mW
+25% load        77.8 mW (29.6% of full load)  about 199 mW
+idle            7.2 mW (2.8% of full load)    about 28 mW
 =============== ============================= =================================================
 
 These figures come from ``scripts/power_workloads.py --jobs 3`` at TT on the final layouts of commit
-a95e6f5, both levels with their extracted parasitics, each over a window of four 128-cycle frames
+1099647, both levels with their extracted parasitics, each over a window of four 128-cycle frames
 that ends the bench's full-load window, the last traffic of the 25% load run and the end of the idle
 run. The SRAMs have typical-only views, so every figure that includes them is an estimate. The
-sign-off command's own power check reads 728.3 mW in all at TT over the full-load window (run
-top-signoff-04).
+sign-off command's own power check reads 726.1 mW in all at TT over the full-load window (run
+top-signoff-06).
 
 Port-0 write pacing
 ===================

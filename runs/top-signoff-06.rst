@@ -48,3 +48,9 @@ of the top with its slices' netlists (1,535 shift cycles, 0 wrong bits) and the 
 (1,340 cycles); ``scripts/four_state_sim.py`` found no unknown control output after reset at either level
 (top: 280 of 280 lookups returned; slice: 32 of 32); ``scripts/flat_timing.py`` with the top's extraction
 read -222.9 ps setup and -1.4 ps hold at SS, +0.3 ps hold at FF, on the flow's own extraction.
+
+Power on this layout: ``scripts/power_workloads.py --jobs 3 --top-spef build/koeiachain_nhr/final/koeiachain_nhr.spef``
+(47 minutes, beside other runs) passed its 96 items: standard cells at TT 262.5 mW at full load, 77.8 mW
+(29.6%) at 25% load and 7.2 mW (2.8%) idle; 669.5 mW at full load with the SRAM estimate. Drop maps at
+1.25 times full load from this run's node voltages (``scripts/ir_map.py --signoff-top``): top 2.46% (VDD) and
+2.30% (VSS), with the slice's 0.52% and 0.49% summing to 2.99% and 2.80% against 3%.

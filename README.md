@@ -40,8 +40,8 @@ top is not signed off. The RTL is frozen at commit fcca7f3 (specification, RTL f
 | SLVT share | at most 25% of cells | slice 5.8%, top 0.9% | scripts/check_vt.py on the routed slice and placed top (commit f888c92) |
 | flops behind clock gates | at least 95% | slice 99.94%, top 98.16% | scripts/check_gating.py on the synthesized netlists (commit f888c92) |
 | SRAM enabled only in a cycle that reads or writes it | always | 0 violations and 0 missed enables in every cycle of 5 bench runs; at 25% load 26,242 enabled macro-cycles in 1,792 traffic cycles of 8 slices | `make ce-check` (tests/ce_monitor_tb.sv) |
-| idle standard-cell power | at most 15% of full load | 2.6% (6.8 mW of 263.4 mW; 670 mW with the SRAMs by the specification's figures) | scripts/power_workloads.py --jobs 3 at TT on the final layouts of commit a95e6f5, both levels extracted (runs/top-signoff-04) |
-| 25% load standard-cell power | at most 40% of full load | 29.6% (77.9 mW) | as above |
+| idle standard-cell power | at most 15% of full load | 2.8% (7.2 mW of 262.5 mW; 669.5 mW with the SRAMs by the specification's figures) | scripts/power_workloads.py --jobs 3 at TT on the final layouts of commit 1099647, both levels extracted (runs/top-signoff-06) |
+| 25% load standard-cell power | at most 40% of full load | 29.6% (77.8 mW) | as above |
 | static IR drop at full load (sign-off's split) | top 1.8%, slice 0.6% | top 1.98% (VDD), 1.85% (VSS); slice 0.42% (VDD) | runs/top-signoff-06, runs/slice-signoff-07 |
 | static IR drop at 1.25 x full load, both levels summed | at most 3% per rail | VDD 2.99% (top 2.46% + slice 0.52%), VSS 2.80% (2.30% + 0.49%), scaled from sign-off's node voltages | scripts/ir_map.py --signoff-top/--signoff-slice on runs top-signoff-06 and slice-signoff-07; maps in doc/images/ir_*.png |
 | no control output unknown after reset (four-state) | none | none, on the final layout netlists of both levels (top: 280 of 280 lookups returned; slice: 32 of 32) | scripts/four_state_sim.py LEVEL NETLIST on the layouts of commit 1099647 (runs/top-signoff-06) |
