@@ -40,8 +40,12 @@ branch of the ``scan_en`` tree (``load_slew104689``, 0.449 ns): the layout stage
 by case analysis, so no repair sees that net. A repair of the routed top with ``scan_en`` free
 (``repair_design`` with incremental routing, outside the project tree) found 204 slew misses and 1,128
 long wires in the flow's view, added 1,632 buffers and resized 1,170 cells, and left setup at -418 ps and
-1,395 slew misses with ``scan_en`` free; it was not kept. A tree of its own for ``scan_en``, built with the
-other trees, is the next step.
+1,395 slew misses with ``scan_en`` free; it was not kept. A second try on the same database kept ``scan_en`` free with its paths
+false (as untimed as in sign-off's functional mode) and gave the routed repair one round for hold and
+limits: it saw 2,042 pins at or over its limits (its own margins and edge-rate rules, against sign-off's 81),
+added 1,650 buffers and 3,730 hold buffers, and the router left 99,069 violations, so the round was undone
+(setup -223.0 ps, hold -1.5 ps, unchanged). A tree of its own for ``scan_en``, built with the other trees
+and kept out of later repairs, is the next step.
 
 Checks of the project on this layout (commit 1099647): ``scripts/check_scan_sim.py`` flushed all 40 chains
 of the top with its slices' netlists (1,535 shift cycles, 0 wrong bits) and the 4 chains of the slice
