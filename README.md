@@ -105,8 +105,8 @@ each placed layout, the project's own checks (database, stage slack and router v
 scan, SLVT share, clock gating, and the bad cases in `tests/run_cases.sh`), and the equivalence of the
 last netlist of each level with the RTL. A miss fails it unless `signoff/pending` lists it. From a clean
 clone, CI passed at commit 5234bf3 in 25 minutes (1,486 s), and at commit
-dded9c4, which adds the slice's ECO stage, in 34 minutes on this machine while a whole top sign-off run
-and a routed repair of the top ran beside it. Before the grids of runs slice-19 and top-18, CI took 16 to
+4656c6f, which adds the slice's ECO stage, in 24 minutes on this machine with one routed repair of the
+top running beside it (34 minutes at dded9c4 beside a whole top sign-off run). Before the grids of runs slice-19 and top-18, CI took 16 to
 19 minutes (commits f888c92 and 7a3c0b7).
 
 Other targets: `make final-nhr_slice views-nhr_slice` builds the slice to GDS, through its routed repair (`make eco-nhr_slice`), with its hand-off views
