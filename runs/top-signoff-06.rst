@@ -58,3 +58,23 @@ Power on this layout: ``scripts/power_workloads.py --jobs 3 --top-spef build/koe
 (29.6%) at 25% load and 7.2 mW (2.8%) idle; 669.5 mW at full load with the SRAM estimate. Drop maps at
 1.25 times full load from this run's node voltages (``scripts/ir_map.py --signoff-top``): top 2.46% (VDD) and
 2.30% (VSS), with the slice's 0.52% and 0.49% summing to 2.99% and 2.80% against 3%.
+
+Where the setup misses lie, by register group, in the flow's timing of this final layout (SS, the flow's
+own extraction and reference register; worst slack at the groups' data inputs and outputs, outside the
+project tree):
+
+=============================  ========  ==============  ==============  ======================
+group                          flops     D (setup)       Q (setup)       clock arrival
+=============================  ========  ==============  ==============  ======================
+``gen_port[*].u_queue``        1,872     -222.9 ps       -201.4 ps       985 to 1,007 ps
+``u_dispatch``                 790       -201.4 ps       -167.4 ps       about 1,013 ps
+``u_write_buffer``             592       -180.2 ps       -84.7 ps        about 1,009 ps
+``u_transport*``               1,680     -167.4 ps       -35.8 ps        about 991 ps
+``u_result_port*``             5,144     -28.1 ps        -134.0 ps       1,024 to 1,037 ps
+``gen_scan_pipe[*]``           64        -93.7 ps        -143.5 ps       about 1,033 ps
+=============================  ========  ==============  ==============  ======================
+
+The queue and dispatch registers miss on both sides by similar amounts, so moving their clocks alone
+(useful skew) cannot close them: the ingress path from the queues through the dispatch into the
+transport registers misses by 170 to 220 ps in logic and wire, beside the reference offset of the port
+budgets.
