@@ -12,9 +12,10 @@ synth_run = $(SYNTH) tools/synth.tcl > $(1) 2>&1
 PNR_HOOKS_FILE := tools/pnr_hooks.tcl
 pnr_run = PNR_HOOKS=$(CURDIR)/$(PNR_HOOKS_FILE) $(PNR) -exit -no_init -no_splash -threads $(3) $(1) > $(2) 2>&1
 
-# simulation in four states
+# simulation in four states, on a pinned number of threads
 # $(call sim_run,FILE_LIST,TOP,SEED,LOG)
-sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+SIM_THREADS := 4
+sim_run = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
 # equivalence, from the folder that holds the job one level above its inputs
 # $(call equiv_run,FOLDER,JOB,LOG)
@@ -33,8 +34,8 @@ pnr_summary = grep -h 'GRT-9010\|GRT-9011\|CTS-0901\|DRT-\|ANT-\|^wiring faults\
 
 # simulation with extra files and plusargs
 # $(call sim_run_with,FILE_LIST,EXTRA_FILES,TOP,SEED,PLUSARGS,LOG)
-sim_run_with = $(SIM) sim -f $(1) $(2) --top $(3) --seed $(4) $(5) > $(6) 2>&1
+sim_run_with = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) $(2) --top $(3) --seed $(4) $(5) > $(6) 2>&1
 
 # simulation from random register contents in every instance of MODULE and below it, drawn from SEED
 # $(call sim_run_random,FILE_LIST,TOP,SEED,MODULE,PLUSARGS,LOG)
-sim_run_random = $(SIM) sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) --two-state-module $(4) $(5) > $(6) 2>&1
+sim_run_random = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) --two-state-module $(4) $(5) > $(6) 2>&1
