@@ -11,7 +11,7 @@ TOP_PLACED_DEF := $(TOP_BUILD)/6_placed.def
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks ci-equiv
 
-ci: ci-function ce-check ci-flow ci-early ci-checks ci-equiv
+ci: ci-function ce-check gate-check ci-flow ci-early ci-checks ci-equiv
 	@echo "ci: every step passed"
 
 ci-function:
@@ -54,6 +54,21 @@ ce-check:
 	    echo "FAIL ce.$$run exit $$status"; tail -5 $(BUILD)/ce/$$run.log; exit 1; \
 	  fi; \
 	  echo "PASS ce.$$run"; \
+	done
+
+# root clock gates against idle cycles in functional mode, in runs with idle slices, resets and a power-up
+GATE_RUNS := idle load25 writes resolve reset start
+GATE_FILES := tb/files.f
+.PHONY: gate-check
+gate-check:
+	@mkdir -p $(BUILD)/gate
+	@for run in $(GATE_RUNS); do \
+	  $(call sim_run_with,$(GATE_FILES),tests/gate_monitor_tb.sv,nhr_gate_tb,1,+test=$$run +period_ns=0.6667,$(BUILD)/gate/$$run.log); \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '^GATE PASS' $(BUILD)/gate/$$run.log; then \
+	    echo "FAIL gate.$$run exit $$status"; grep '^GATE' $(BUILD)/gate/$$run.log | tail -3; exit 1; \
+	  fi; \
+	  echo "PASS gate.$$run"; \
 	done
 
 # the whole sign-off of every level, slice first, and the project's own target scripts
