@@ -57,6 +57,9 @@ expect_failure "unknown.nhr_slice.res_valid results.nhr_slice" \
 # macro enables against the model, on a slice whose tunnel enable ignores the lookup valid bit
 expect_failure "ce.load25" bash tests/ce_bad_case.sh
 
+# the root gate monitor, on a slice whose root gate stays enabled and on one whose test enable is tied high
+expect_failure "gate_open_root gate_test_enable" bash tests/gate_bad_case.sh
+
 # reset and start runs of the bench on the rtl with one planted fault. each named run must fail on bench errors,
 # not on a simulation that could not start
 rtl_case() {

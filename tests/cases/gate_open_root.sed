@@ -1,0 +1,1 @@
+s/assign root_enable = active | busy | reset;/assign root_enable = 1'b1;/
