@@ -1,8 +1,12 @@
 source flow/slice/open.tcl
 
 # clock tree
+# strong SLVT buffers only: the top pays every ps of this tree's latency again as derated latency on its
+# port paths. The tree's own sink clusters are kept, because smaller ones (32 sinks within 50 um) hung
+# branches across the macro columns, which the router takes round the macros at over 200 ps a branch.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -no_inverters
+set tree_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+clock_tree_synthesis -no_inverters -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL
 detailed_placement
 
 # port budgets follow the tree from here on
