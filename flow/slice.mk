@@ -169,8 +169,10 @@ $(SLICE_VIEW_SDC): $(SLICE_FUNC_SDC)
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
-$(SLICE_BUILD)/views.stamp: FORCE $(SLICE_FINAL).odb $(SLICE_VIEW_SDC) flow/slice/views.tcl flow/slice/abstract.py
-	$(call stamp,$@,$(SLICE_FINAL).odb $(SLICE_VIEW_SDC) flow/slice/views.tcl flow/slice/abstract.py,$(SLICE_PNR_SETTINGS))
+SLICE_VIEW_INPUTS = $(SLICE_FINAL).odb $(SLICE_FINAL).def $(SLICE_VIEW_SDC) flow/slice/views.tcl flow/slice/abstract.py
+
+$(SLICE_BUILD)/views.stamp: FORCE $(SLICE_VIEW_INPUTS)
+	$(call stamp,$@,$(SLICE_VIEW_INPUTS),$(SLICE_PNR_SETTINGS))
 
 $(SLICE_BUILD)/views/$(SLICE)_%.lib: $(SLICE_BUILD)/views.stamp
 	$(call slice_stage,views_$*,flow/slice/views.tcl,STAGE_INPUT=$(SLICE_FINAL).odb CLOCK_TREE_BUILT=1 VIEW_CORNER=$* \
