@@ -31,6 +31,7 @@ ci-checks: ci-flow
 	$(GATE) stage -- python3 scripts/check_stage.py $(SLICE) route $(SLICE_BUILD)/logs/route.log $(SLICE_BUILD)/reports/route_drc.rpt
 	$(GATE) stage -- python3 scripts/check_stage.py $(TOP) $(TOP_CI_STAGE) $(TOP_CI_LOG) $(TOP_CI_DRC)
 	$(GATE) floorplan -- python3 scripts/check_floorplan.py $(SLICE) $(SLICE_BUILD)/place.def flow/slice.mk
+	$(GATE) bands -- python3 scripts/check_edge_bands.py $(SLICE_ABSTRACT) $(SLICE_FINAL).def
 	$(GATE) floorplan -- python3 scripts/check_floorplan.py --lef $(SLICE_ABSTRACT) $(TOP) $(TOP_PLACED_DEF) flow/top.mk flow/top/global.tcl flow/top/detail.tcl
 	$(GATE) vt -- python3 scripts/check_vt.py $(SLICE_BUILD)/route.def
 	$(GATE) vt -- python3 scripts/check_vt.py $(TOP_PLACED_DEF)

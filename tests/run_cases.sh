@@ -30,6 +30,11 @@ expect_failure "aspect orientation.u_slice5 channel.u_slice0-u_slice4 pins_ingre
 expect_failure "read" scripts/check_floorplan.py nhr_slice $cases/slice_cut.def $cases/slice_bad_settings.mk
 expect_failure "routing_layers" scripts/check_floorplan.py --lef $cases/nhr_slice_abstract.lef koeiachain_nhr $cases/top_bad.def
 
+# edge bands of the slice abstract: a pin's own wire and another net's wire beyond the pin in the west band,
+# and an output's wire and patch in the east band, none of them in the abstract
+expect_failure "band.west.M4 band.east.M2" \
+  scripts/check_edge_bands.py $cases/slice_band_bad.lef $cases/slice_band_bad.def
+
 # threshold voltage
 expect_failure "slvt_share" scripts/check_vt.py $cases/vt_bad.v
 expect_failure "read" scripts/check_vt.py $cases/absent.v
