@@ -20,15 +20,15 @@ nhr_slice,bench_full_load_end_ns,6910
 nhr_slice,bench_full_load_start_ns,5887
 nhr_slice,bench_latency_max_cycles,16
 nhr_slice,bench_lookups_per_128,127
-nhr_slice,cell_area_um2,3195.31
+nhr_slice,cell_area_um2,3186.34
 nhr_slice,core_area_um2,25619.7
 nhr_slice,die_area_um2,25967.1
 nhr_slice,excepted_endpoints,0
 nhr_slice,exceptions,2
-nhr_slice,hold_slack_ns,0.01
+nhr_slice,hold_slack_ns,0.003312
 nhr_slice,period_ns,0.6667
-nhr_slice,power_mw,79.9132
-nhr_slice,setup_slack_ns,0.013873
+nhr_slice,power_mw,81.3239
+nhr_slice,setup_slack_ns,0.002854
 nhr_slice,synth_cells,13916
 nhr_slice,timed_endpoints,23478
-nhr_slice,wire_length_um,328860
+nhr_slice,wire_length_um,329068
