@@ -12,18 +12,43 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M7 pairs over the slice middles
+# M7 runs in pairs of one VDD and one VSS strap. The sign-off analysis takes the current of each slice supply
+# pin at the pin's middle, so a pair stands over the middle of every slice, and the pitch is stretched from its
+# setting until the pairs meet the middles of both slice columns.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set middles {}
+foreach slice [get_cells u_slice*] {
+  set box [[$block findInst [get_full_name $slice]] getBBox]
+  lappend middles [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set middles [lsort -unique -integer $middles]
+set span [expr {[lindex $middles end] - [lindex $middles 0]}]
+set m7_width 0.544
+set m7_gap $::env(GRID_M7_GAP)
+set m7_pitch [expr {round($::env(GRID_M7_PITCH) * $dbu)}]
+if {$span > 0} {
+  set m7_pitch [expr {round(double($span) / max(1, round(double($span) / $m7_pitch)))}]
+}
+set pair_half [expr {round(($m7_width + $m7_gap) * $dbu / 2)}]
+set m7_offset [expr {([lindex $middles 0] - [[$block getCoreArea] xMin] - $pair_half) % $m7_pitch}]
+puts [format "M7 pairs every %.3f um, first strap at %.3f um from the core edge" \
+  [expr {$m7_pitch / double($dbu)}] [expr {$m7_offset / double($dbu)}]]
+
 # core grid
 # M9 and M8 form one mesh of both nets over the whole die, so that every bump spreads its current in both
 # directions. Their straps are as wide as the kit allows, and straps over 1 um wide must stand 1 um apart.
-# M7 lands on the slices' M6 supply pins and on the top's own M6 straps.
+# M7 lands on the slices' M6 supply pins and on the top's own M6 straps. In the strips and channels the rails
+# reach M6 only through the M5 straps, whose pitch sets the drop along the rails.
 set upper_pitch $::env(GRID_UPPER_PITCH)
-set m7_pitch $::env(GRID_M7_PITCH)
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(GRID_M5_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_gap -pitch [expr {$m7_pitch / double($dbu)}] \
+  -offset [expr {$m7_offset / double($dbu)}]
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing [expr {$upper_pitch / 2 - 2.0}] -pitch $upper_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing [expr {$upper_pitch / 2 - 2.0}] -pitch $upper_pitch -offset 2.0
 
@@ -41,7 +66,6 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 # the top's M6 straps stop at the slices, whose own M6 straps are their supply pins
 # pdngen cuts straps at obstructions, so M6 is blocked over each slice while it runs, and freed again for the
 # top's signals.
-set block [ord::get_db_block]
 set m6 [[[ord::get_db] getTech] findLayer M6]
 set m6_blocks {}
 foreach slice [get_cells u_slice*] {
@@ -59,7 +83,6 @@ foreach obstruction $m6_blocks {
 # The bump array is centred on the die, and VDD and VSS alternate along its rows and columns. Each pad
 # becomes a pin over the M9 straps of its net beneath it, in place of the whole straps, so that the grid is
 # fed where the bumps land.
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set bump_pitch [expr {round($::env(BUMP_PITCH) * $dbu)}]
 set half_pad [expr {round($::env(BUMP_PAD) * $dbu / 2)}]
