@@ -78,14 +78,26 @@ router violations, wiring faults                0, 0                        0, 0
 routing check                                   pass                        pass (6 of 6)
 flow WNS / TNS at SS, after routing             -224.6 / -159,698 ps        -205.2 / -157,755 ps
 flow WNS / TNS / hold at SS, final              -223.0 / -166,655 / -1.5    -233.9 / -188,285 / -39.9
+sign-off setup at SS / TT                       -221.5 / -66.5 ps           -186.3 / -8.8 ps
+sign-off setup endpoints missed at SS           2,654                       2,827
+sign-off hold at SS / TT / FF                   -5.2 / -5.0 / -14.7 ps      -29.2 / -31.3 / -43.6 ps
+sign-off hold endpoints missed at SS / FF       37 / 154                    162 / 331
 ==============================================  ==========================  ==========================
 
-The change costs timing in the flow. A control build of the old grid with the same three threads matched
-the earlier build through routing and the ECO stage's four rounds, so the loss follows the grid. Placement and routing came out better
-(-205 against -225 ps after routing), but the ECO stage ended 11 ps worse in setup and its two hold rounds
-were undone: the first left 15,389 router violations in the east strip (x 345 to 348 um, more nets than
-tracks), where the three M5 pairs take tracks from the result ports' output paths and hold buffers. The
-worst setup and hold paths of the final layout are both from ``u_result_port6`` to ``res_data``.
+The change costs timing in the flow. A control build of the old grid with the same three threads matched the
+earlier build through routing and the ECO stage's four rounds, so the loss follows the grid. Placement and
+routing came out better (-205 against -225 ps after routing), but the ECO stage ended 11 ps worse in setup
+and its two hold rounds were undone: the first left 15,389 router violations in the east strip (x 345 to 348
+um, more nets than tracks), where the three M5 pairs take tracks from the result ports' output paths and
+hold buffers. The flow's worst setup and hold paths of the final layout are both from ``u_result_port6`` to
+``res_data``. Sign-off's slack check (``--only slack --out build/signoff/grid-slack``) reads setup 35 ps
+better at SS and hold worse at every corner, the hold misses now at the scan inputs of the top's scan
+stages::
+
+  OPEN  setup/func/SS  -0.18629 ns, u_dispatch.wr_word[93] to u_transport0.wr_data[93]; 2827 of 21792 endpoints miss
+  OPEN  output_setup/func/SS  -0.15756 ns, u_result_port6.out_data[3] to res_data[3699]; 20 of 4992 endpoints miss
+  OPEN  hold/func/SS  -0.02922 ns, scan_in[16] to gen_scan_pipe[2].u_scan_pipe.to_slice[0]; 162 endpoints miss
+  OPEN  hold/func/FF  -0.043622 ns, scan_in[5] to u_result_port0.out_data[470]/SI; 331 endpoints miss
 
 A second build outside the project tree kept the M5 pitch at 5.4 um and shifted the pattern so that the
 column channel and the east strip hold two pairs each, 2.7 um either side of the channel's middle. Solved
@@ -100,7 +112,6 @@ The M6 tracks over the slices are unchanged: the top's M6 straps still stop at t
 the same, so the specification's 75% stays free. On M7 a pair leaves one gap of 2.47 um a pitch in place of
 two of 1.26 um, about 36 free tracks a pitch against 34.
 
-Not checked: the other sign-off checks of the new layout (slack, clocks, electrical, LVS and the rest)
-and the sign-off's own setup and hold; the power figures and the IR maps, which were not redrawn. The
-specification's grid table (M7 every 3.6 um) was not updated. The pending row ``koeiachain_nhr:ir`` must
-go, as the check says.
+Not checked: the other sign-off checks of the new layout (clocks, electrical, LVS and the rest); the power
+figures and the IR maps, which were not redrawn. The specification's grid table (M7 every 3.6 um) was not
+updated. The pending row ``koeiachain_nhr:ir`` must go, as the check says.
