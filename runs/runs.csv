@@ -75,5 +75,5 @@ top-20-hold-rounds,2026-12-24,koeiachain_nhr,ECO stage (trial),-223.0,-166440,-1
 top-signoff-05,2026-12-24,koeiachain_nhr,sign-off (whole run),-220.8,,-39.1,,2,,dded9c4
 top-signoff-06,2026-12-24,koeiachain_nhr,sign-off (whole run),-221.5,,-14.7,,2,8938,1099647
 slice-21-keepouts-bands-tree,2026-12-25,nhr_slice,sign-off (whole run; macro halos left out after two unrouted tries),2.9,,3.3,4,0,3186,26f8fb7
-top-22-grid-channels,2026-12-24,koeiachain_nhr,final (after the ECO stage) with sign-off ir and drc and routing,-233.9,-188285,-39.9,0,2,,553a704
+top-22-grid-channels,2026-12-25,koeiachain_nhr,final (after the ECO stage) with sign-off ir and drc and routing,-233.9,-188285,-39.9,0,2,,553a704
 top-22-m5-shift-trial,2026-12-25,koeiachain_nhr,ECO stage (trial outside the tree),-150.3,-109621,-35.0,0,0,,uncommitted

@@ -36,16 +36,37 @@ set m7_offset [expr {([lindex $middles 0] - [[$block getCoreArea] xMin] - $pair_
 puts [format "M7 pairs every %.3f um, first strap at %.3f um from the core edge" \
   [expr {$m7_pitch / double($dbu)}] [expr {$m7_offset / double($dbu)}]]
 
+# M5 pairs in the column channel
+# In the strips and channels the rails reach M6 only through the M5 straps, so the M5 pattern is shifted until
+# the column channel holds two pairs, half a pitch either side of its middle. The east strip, about 30 pitches
+# further east, then holds two pairs as well.
+set column_a_east 0
+set column_b_west [[$block getDieArea] xMax]
+foreach slice [get_cells u_slice*] {
+  set box [[$block findInst [get_full_name $slice]] getBBox]
+  if {[$box xMin] + [$box xMax] < [lindex $middles 0] + [lindex $middles end]} {
+    set column_a_east [expr {max($column_a_east, [$box xMax])}]
+  } else {
+    set column_b_west [expr {min($column_b_west, [$box xMin])}]
+  }
+}
+set m5_width 0.12
+set m5_gap 0.072
+set m5_pitch [expr {round($::env(GRID_M5_PITCH) * $dbu)}]
+set channel_middle [expr {($column_a_east + $column_b_west) / 2}]
+set m5_offset [expr {($channel_middle - $m5_pitch / 2 - [[$block getCoreArea] xMin] \
+  - round(($m5_width + $m5_gap) * $dbu / 2)) % $m5_pitch}]
+
 # core grid
 # M9 and M8 form one mesh of both nets over the whole die, so that every bump spreads its current in both
 # directions. Their straps are as wide as the kit allows, and straps over 1 um wide must stand 1 um apart.
-# M7 lands on the slices' M6 supply pins and on the top's own M6 straps. In the strips and channels the rails
-# reach M6 only through the M5 straps, whose pitch sets the drop along the rails.
+# M7 lands on the slices' M6 supply pins and on the top's own M6 straps.
 set upper_pitch $::env(GRID_UPPER_PITCH)
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(GRID_M5_PITCH) -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_gap -pitch [expr {$m5_pitch / double($dbu)}] \
+  -offset [expr {$m5_offset / double($dbu)}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_gap -pitch [expr {$m7_pitch / double($dbu)}] \
   -offset [expr {$m7_offset / double($dbu)}]
