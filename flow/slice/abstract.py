@@ -154,6 +154,12 @@ def net_shapes(body, special):
                 yield net, shape
 
 
+# only a shape on the pin's own track joins the pin; the top places the slice so that its pins meet the tracks of
+# the rightway-only layers, and a stub on another track of the same net could not meet them too
+def on_pin_track(box, pin_box):
+    return abs((box[1] + box[3]) - (pin_box[1] + pin_box[3])) < 2e-3
+
+
 bands = [(0.0, edge), (width - edge, width)]
 extra_ports = {}
 extra_obstructions = {name: [] for name in band_layers}
@@ -165,7 +171,7 @@ for body, special in ((section("SPECIALNETS", layout_text), True), (section("NET
             if box[2] <= low or box[0] >= high:
                 continue
             clipped = (max(box[0], low), box[1], min(box[2], high), box[3])
-            if net in pins and pins[net][1] == shape_layer and not special:
+            if net in pins and pins[net][1] == shape_layer and not special and on_pin_track(clipped, pins[net][2]):
                 extra_ports.setdefault(pins[net][0], []).append((shape_layer, clipped))
             else:
                 extra_obstructions[shape_layer].append(clipped)
