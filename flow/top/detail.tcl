@@ -5,7 +5,7 @@ read_db $::env(OUT_DIR)/5_stitched.odb
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
 
 # port buffers and electrical repair
 # buffer_ports passes over clock inputs and inputs held by case analysis, so both clock pins get their buffer

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] libs.tcl]
 read_db $::env(OUT_DIR)/6_placed.odb
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
 
 # signals up to M7, the slices' M6 straps and the top's M7 straps take their share by themselves
 set_routing_layers -signal M2-M7 -clock M4-M7
