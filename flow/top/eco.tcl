@@ -4,11 +4,15 @@ read_db $::env(OUT_DIR)/9_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # repair on extracted wires, each round routed and extracted again
+# The port budgets count from the register nearest the mean arrival on extracted wires, as in sign-off; read before
+# extraction, the constraints named another register and the flow read the ports about 20 ps better than sign-off (run top-23).
 set extraction "-ext_model_file $platform/rcx_patterns.rules"
+extract_parasitics -for_timing {*}$extraction
+read_sdc $::env(TOP_SDC)
 routed_timing_repair $extraction 0 5 $::env(ECO_ROUNDS) "-droute_end_iter $::env(ROUTE_ITERATIONS)"
 
 # hold rounds judged on hold and limits alone

@@ -20,6 +20,7 @@ detailed_route -check_only -output_drc $reports/final_drc.rpt
 wiring_check
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_sdc $::env(TOP_SDC)
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -4,7 +4,7 @@ read_db $::env(OUT_DIR)/8_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
 
 # signals and clocks up to M7; M8 and M9 carry the grid alone
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -21,6 +21,7 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(ROUTE_
 wiring_check
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_sdc $::env(TOP_SDC)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
