@@ -62,6 +62,7 @@ $(eval $(call top_stage,stitch,$(TOP_BUILD)/4_global.odb,GATE_LIMIT=$(TOP_GATE_L
 $(eval $(call top_stage,detail,$(TOP_BUILD)/5_stitched.odb))
 $(eval $(call top_stage,groute,$(TOP_BUILD)/6_placed.odb))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/6_placed.odb))
+$(eval $(call top_stage,balance,$(TOP_BUILD)/8_tree.odb))
 $(eval $(call top_stage,route,$(TOP_BUILD)/8_cts.odb $(PNR_HOOKS_FILE),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)))
 $(eval $(call top_stage,eco,$(TOP_BUILD)/9_route.odb $(TOP_SLICE_LIB_FAST) $(PNR_HOOKS_FILE),ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_HOLD_ROUNDS=$(TOP_ECO_HOLD_ROUNDS) ECO_HOLD_SETUP_FLOOR=$(TOP_ECO_HOLD_SETUP_FLOOR) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST)))
 $(eval $(call top_stage,final,$(TOP_BUILD)/10_eco.odb $(PNR_HOOKS_FILE)))
@@ -104,9 +105,15 @@ $(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/groute.stamp
 	@$(call groute_summary,$(TOP_BUILD)/logs/groute.log)
 
 # clock tree, with the constraints read again behind it
-$(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/cts.stamp
+$(TOP_BUILD)/8_tree.odb: $(TOP_BUILD)/cts.stamp
 	$(call top_run,cts)
-	@$(call pnr_summary,$(TOP_BUILD)/logs/cts.log,6)
+	@$(call pnr_summary,$(TOP_BUILD)/logs/cts.log,2)
+
+# arrivals balanced and timing repaired in a session of their own, which prices the new tree's wires as the
+# stages after it do
+$(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/balance.stamp
+	$(call top_run,balance)
+	@$(call pnr_summary,$(TOP_BUILD)/logs/balance.log,6)
 
 # global and detailed routing
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/route.stamp

@@ -5,7 +5,7 @@ read_db $::env(OUT_DIR)/6_placed.odb
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
 
 # wires priced as M6 across and the mean of M5 and M7 along, where the top's long wires run
 # Against the extraction of the routed tree, the kit's averaged values put clock pins up to 245 ps late and
@@ -74,7 +74,8 @@ set channel_x [expr {([lindex $column_a 2] + [lindex [region_box transport4] 0])
 set east_box [region_box result_row0]
 set east_x [expr {([lindex $east_box 0] + [lindex $east_box 2]) / 2}]
 
-# sinks of the top by fence, free ones by the nearest slice row of their column
+# sinks of the top by fence, free ones by the nearest slice row and by strip: the west strip, the row channels
+# of column A, the column channel and the east strip
 set groups [dict create]
 foreach iterm [$root getITerms] {
   if {![$iterm isInputSignal]} {
@@ -96,6 +97,8 @@ foreach iterm [$root getITerms] {
     set group [$region getName]
   } elseif {$x < [lindex $column_a 0]} {
     set group free_west$row
+  } elseif {$x < [lindex $column_a 2]} {
+    set group free_rows$row
   } elseif {$x < [lindex $east_box 0] - 2.0} {
     set group free_channel$row
   } else {
@@ -134,10 +137,13 @@ clock_tree_synthesis -clk_nets $tree_nets \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -root_buf BUFx16f_ASAP7_75t_R -max_skew 25 -max_sink_slew 55 -sink_clustering_size 24
 
-# trunk from the clock mux to the taps and the slice pins
-# Its nodes are BUFx24 cells, none between two slice rows: a repeater every 90 um put slices 4 and 7 30 to 55 ps
-# later.
-# The wire from the column channel to a result row crosses column B, which has no rows.
+# trunks from the clock mux
+# The slices and the top's own registers have trunks of their own, both split at the mux. The delay that matches
+# the slices' insertion is then put on the register trunk, as high in it as its latest sinks allow, so that paths
+# between the top's registers share it and part late, at a row node. Both trunks have the same shape: per column a node at the
+# middle of each pair of slice rows, reached through one repeater, so that every row sees the same buffers and
+# the same wire at every corner. Repeaters stand at most 90 um apart, except where a wire crosses column B,
+# which has no rows.
 proc tap_pin {group} {
   global taps
   input_pin [dict get $taps $group]
@@ -159,52 +165,87 @@ proc free_taps {groups} {
   return $pins
 }
 
-# a row's loads: its slice, its transport tap, and the taps of the free registers nearest that row of the column;
-# in column B also the result row and the free registers of the east strip, which its crossing feeds
-proc row_loads {s} {
-  set row [expr {$s % 4}]
-  set loads [list [get_pins u_slice$s/clk] [tap_pin transport$s]]
-  if {$s >= 4} {
-    lappend loads [tap_pin result_row$row]
-    set loads [concat $loads [free_taps [list free_channel$row free_east$row]]]
-  } else {
-    set loads [concat $loads [free_taps [list free_west$row]]]
+# register taps of a row: its transport fence and the free registers of that row, by column and strip
+# the registers in column A's row channels hang on column A's trunk, 50 um from them, where column B's is over
+# 100 um away: fed from the column channel they came 40 ps after the estimate (run top-15)
+proc register_loads {column row} {
+  set s [expr {$column eq "a" ? $row : $row + 4}]
+  switch $column {
+    a {return [concat [list [tap_pin transport$s]] [free_taps [list free_west$row free_rows$row]]]}
+    b {return [concat [list [tap_pin transport$s]] [free_taps [list free_channel$row]]]}
+    e {return [concat [list [tap_pin result_row$row]] [free_taps [list free_east$row]]]}
   }
-  return $loads
 }
 
-# two root buffers at the mux
-# column B and the east strip take one of their own, which keeps the west's loads off the way to slices 4 and 7,
-# the latest sinks of the tree
-set east_loads {}
-foreach s {4 5 6 7} {
-  set east_loads [concat $east_loads [row_loads $s]]
+# one column: from its mid node up and down through a repeater to the node between two rows
+# loads_of returns the loads of a row; with row_nodes each row gets a node of its own at its pin height
+proc column_tree {net x prefix loads_of row_nodes} {
+  global slice_rows root_y
+  foreach {half first second} {north 0 1 south 2 3} {
+    set loads [concat [{*}$loads_of $first] [{*}$loads_of $second]]
+    set middle [expr {([lindex $slice_rows $first] + [lindex $slice_rows $second]) / 2}]
+    set repeat [expr {($root_y + $middle) / 2}]
+    set node [branch $net $loads [list $x $repeat] ${prefix}_${half}_repeat]
+    set node [branch $node $loads [list $x $middle] ${prefix}_$half]
+    if {$row_nodes} {
+      foreach row [list $first $second] {
+        branch $node [{*}$loads_of $row] [list $x [lindex $slice_rows $row]] ${prefix}_row$row
+      }
+    }
+  }
 }
-set west_loads {}
+
+proc slice_pin {first row} {
+  list [get_pins u_slice[expr {$first + $row}]/clk]
+}
+
+set repeat_x [expr {($root_x + $channel_x) / 2}]
+set slice_pins {}
+foreach s {0 1 2 3 4 5 6 7} {
+  lappend slice_pins [get_pins u_slice$s/clk]
+}
+set register_pins {}
 foreach pin [get_pins -of_objects [get_nets [$root getName]] -filter "direction == input"] {
-  if {[lsearch -exact [lmap load $east_loads {get_full_name $load}] [get_full_name $pin]] < 0} {
-    lappend west_loads $pin
+  if {[lsearch -exact [lmap load $slice_pins {get_full_name $load}] [get_full_name $pin]] < 0} {
+    lappend register_pins $pin
   }
 }
-set east_root [branch [get_nets [$root getName]] $east_loads [list $root_x [expr {$root_y + 1.35}]] root_east]
-set west_root [branch [get_nets [$root getName]] $west_loads [list $root_x $root_y] root_west]
+set slices [branch [get_nets [$root getName]] $slice_pins [list $root_x $root_y] slices]
+set registers [branch [get_nets [$root getName]] $register_pins [list $root_x [expr {$root_y + 1.35}]] registers]
 
+# slice trunk: column A takes one node at the mux where column B has its repeater in the middle row channel
+set column_a_pins [lrange $slice_pins 0 3]
+set column_b_pins [lrange $slice_pins 4 7]
+set net [branch $slices $column_a_pins [list $root_x [expr {$root_y - 1.35}]] slices_a_start]
+column_tree [branch $net $column_a_pins [list $west_x $root_y] slices_a] $west_x slices_a {slice_pin 0} 0
+set net [branch $slices $column_b_pins [list $repeat_x $root_y] slices_b_repeat]
+column_tree [branch $net $column_b_pins [list $channel_x $root_y] slices_b] $channel_x slices_b {slice_pin 4} 0
 
-# column A down the west strip
-set north [branch $west_root [concat [row_loads 0] [row_loads 1]] [list $west_x [lindex $slice_rows 1]] west_row1]
-branch $north [row_loads 0] [list $west_x [lindex $slice_rows 0]] west_row0
-set south [branch $west_root [concat [row_loads 2] [row_loads 3]] [list $west_x [lindex $slice_rows 2]] west_row2]
-branch $south [row_loads 3] [list $west_x [lindex $slice_rows 3]] west_row3
-
-# column B along the middle row channel and down the column channel, and across it to the result rows
-set channel [branch $east_root $east_loads [list $channel_x $channel_y] channel]
-set north [branch $channel [concat [row_loads 4] [row_loads 5]] [list $channel_x [lindex $slice_rows 1]] channel_row1]
-branch $north [row_loads 4] [list $channel_x [lindex $slice_rows 0]] channel_row0
-set south [branch $channel [concat [row_loads 6] [row_loads 7]] [list $channel_x [lindex $slice_rows 2]] channel_row2]
-branch $south [row_loads 7] [list $channel_x [lindex $slice_rows 3]] channel_row3
+# register trunk: the same shape, a node for each row, and the east strip behind column B's middle node
+set east_pins {}
+set column_a_registers {}
+set column_b_registers {}
 foreach row {0 1 2 3} {
-  set pins [concat [list [tap_pin result_row$row]] [free_taps [list free_east$row]]]
-  branch [get_nets -of_objects [lindex $pins 0]] $pins [list [expr {$channel_x + 1.5}] [lindex $slice_rows $row]] cross$row
+  set east_pins [concat $east_pins [register_loads e $row]]
+  set column_a_registers [concat $column_a_registers [register_loads a $row]]
+  set column_b_registers [concat $column_b_registers [register_loads b $row]]
+}
+set net [branch $registers $column_a_registers [list $root_x [expr {$root_y + 2.7}]] registers_a_start]
+column_tree [branch $net $column_a_registers [list $west_x $root_y] registers_a] $west_x registers_a {register_loads a} 1
+set net [branch $registers [concat $column_b_registers $east_pins] [list $repeat_x $root_y] registers_b_repeat]
+set net [branch $net [concat $column_b_registers $east_pins] [list $channel_x $root_y] registers_b]
+column_tree [branch $net $column_b_registers [list $channel_x [expr {$root_y + 1.35}]] registers_b_column] \
+  $channel_x registers_b {register_loads b} 1
+set net [branch $net $east_pins [list [expr {$channel_x + 1.5}] $root_y] registers_e_cross]
+column_tree [branch $net $east_pins [list $east_x $root_y] registers_e] $east_x registers_e {register_loads e} 1
+
+# the trunk's nets at twice the width and spacing, which takes about a third off their wire delay
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach net [$block getNets] {
+  if {[string match clock_* [$net getName]] && ![string match clock_tap_* [$net getName]] \
+      && ![string match clock_delay* [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
 }
 
 # buffers of full fences back to their loads
@@ -229,179 +270,4 @@ foreach inst [$block getInsts] {
 join_fences
 detailed_placement
 
-# every register to one arrival
-# A slice's registers stand at its pin's arrival plus the view's insertion delay at the pin's slew. The tree is
-# walked from the mux, and each branch is delayed with BUFx2 cells by as much as its latest sink allows, so that a
-# delay is shared by as many registers as possible. A clock gate's registers are delayed at the gate.
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-estimate_parasitics -placement
-
-# a slice without its view counts as a register at its pin
-set insertion_slews {0 1}
-set insertion_values {0 0}
-set text ""
-if {$::env(SLICE_LIB) ne "" && [file exists $::env(SLICE_LIB)]} {
-  set view [open $::env(SLICE_LIB)]
-  set text [read $view]
-  close $view
-}
-set table {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"}
-if {[regexp $table $text -> template values]} {
-  regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"} $template] $text -> slews
-  set insertion_slews [split [string map {" " ""} $slews] ,]
-  set insertion_values [split [string map {" " ""} $values] ,]
-}
-puts "slice insertion delay [lindex $insertion_values 0] to [lindex $insertion_values end] ps"
-
-proc insertion {slew} {
-  global insertion_slews insertion_values
-  set last [expr {[llength $insertion_slews] - 1}]
-  for {set i 1} {$i < $last && $slew > [lindex $insertion_slews $i]} {incr i} {}
-  set x0 [lindex $insertion_slews [expr {$i - 1}]]
-  set y0 [lindex $insertion_values [expr {$i - 1}]]
-  set x1 [lindex $insertion_slews $i]
-  set y1 [lindex $insertion_values $i]
-  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
-}
-
-proc sink_arrival {iterm} {
-  set inst [$iterm getInst]
-  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-  set arrival [get_property $pin arrival_max_rise]
-  if {[[$inst getMaster] isBlock]} {
-    set arrival [expr {$arrival + [insertion [get_property $pin slew_max_rise]]}]
-  }
-  return $arrival
-}
-
-proc stage_output {inst} {
-  set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
-    return [$inst findITerm GCLK]
-  }
-  if {[regexp {^(BUF|INV)} $master]} {
-    return [$inst findITerm Y]
-  }
-  return NULL
-}
-
-proc latest_below {net} {
-  set latest -1e9
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set output [stage_output [$iterm getInst]]
-    if {$output ne "NULL"} {
-      set latest [expr {max($latest, [latest_below [$output getNet]])}]
-    } else {
-      set latest [expr {max($latest, [sink_arrival $iterm])}]
-    }
-  }
-  return $latest
-}
-
-proc delay {iterm count} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set box [$iterm getBBox]
-  set at [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $at -buffer_name clock_delay -net_name clock_delay
-  }
-  return $count
-}
-
-# a buffer's branch takes whole steps below its latest sink; a gate, a register or a slice is rounded
-proc balance {net} {
-  global target delays
-  set branches {}
-  set inserted 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set output [stage_output $inst]
-    if {$output ne "NULL"} {
-      set spare [expr {$target - [latest_below [$output getNet]]}]
-    } else {
-      set spare [expr {$target - [sink_arrival $iterm]}]
-    }
-    if {$output ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
-      set count [expr {int($spare / 24.0)}]
-      lappend branches [$output getNet]
-    } else {
-      set count [expr {int(($spare + 11.0) / 24.0)}]
-    }
-    if {$count > 0} {
-      incr inserted [delay $iterm $count]
-    }
-  }
-  if {$inserted > 0} {
-    incr delays $inserted
-    estimate_parasitics -placement
-  }
-  foreach branch $branches {
-    balance $branch
-  }
-}
-
-# the common arrival is the latest slice's, which the trunk cannot bring earlier; a few free registers on a slow
-# leaf would otherwise hold every branch back, so those that come later are listed and left as they are
-set target 0
-foreach slice [get_cells u_slice*] {
-  set iterm [[$block findInst [get_full_name $slice]] findITerm clk]
-  set target [expr {max($target, [sink_arrival $iterm])}]
-}
-puts [format "common arrival %.1f ps, latest sink %.1f ps" $target [latest_below $root]]
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin arrival_max_rise] > $target + 12.0} {
-    puts [format "after the common arrival: %s %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
-  }
-}
-set delays 0
-balance $root
-join_fences
-detailed_placement
-estimate_parasitics -placement
-balance $root
-join_fences
-detailed_placement
-puts "delay cells: $delays"
-
-# port budgets count from the tree's mean arrival from here on
-read_sdc $::env(TOP_SDC)
-set_opt_config -close_reachable 1
-estimate_parasitics -placement
-repair_timing -setup
-
-# setup repair and its legalizing move clock cells, so branches that came early are delayed again, and the port
-# budgets read again, before hold is repaired
-join_fences
-detailed_placement
-estimate_parasitics -placement
-balance $root
-puts "delay cells after setup repair: $delays"
-join_fences
-detailed_placement
-read_sdc $::env(TOP_SDC)
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 5
-join_fences
-detailed_placement
-check_placement
-
-set reports $::env(OUT_DIR)/reports
-file mkdir $reports
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_clock_skew
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/cts_setup.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/cts_hold.rpt
-report_design_area
-
-write_db $::env(OUT_DIR)/8_cts.odb
-write_def $::env(OUT_DIR)/8_cts.def
+write_db $::env(OUT_DIR)/8_tree.odb
