@@ -53,18 +53,20 @@ global_connect
 
 
 # logic columns from the slice placement: west strip, column channel, east strip
+# The column channel also takes the row channels over column A, which hold about 400 dispatch and write buffer
+# registers, so that its single chain gets a full share and not only the channel's transport registers.
 set slice_x {}
 foreach slice [get_cells u_slice*] {
   set box [[$block findInst [get_full_name $slice]] getBBox]
   lappend slice_x [$box xMin] [$box xMax]
 }
 set slice_x [lsort -integer -unique $slice_x]
-set column_a_mid [expr {([lindex $slice_x 0] + [lindex $slice_x 1]) / 2}]
+set column_a_west [lindex $slice_x 0]
 set column_b_mid [expr {([lindex $slice_x 2] + [lindex $slice_x 3]) / 2}]
 
 proc column_of {x} {
-  global column_a_mid column_b_mid
-  return [expr {$x < $column_a_mid ? 0 : ($x < $column_b_mid ? 1 : 2)}]
+  global column_a_west column_b_mid
+  return [expr {$x < $column_a_west ? 0 : ($x < $column_b_mid ? 1 : 2)}]
 }
 
 # each chain runs down the column that its scan_in pin stands above
@@ -91,15 +93,39 @@ foreach inst [$block getInsts] {
 }
 
 # in every band the column's chains share its flops by x, so they run side by side as lanes
+# Each lane takes what it still lacks of an equal part of the column's flops so far, so that rounding in bands of a
+# few flops does not always fall to the first lane.
 set chain_flops [dict create]
+foreach k [concat {*}$column_chains] {
+  dict set chain_flops $k {}
+}
+set column_flops {0 0 0}
 foreach key [lsort -integer -index 1 [dict keys $bands]] {
   set column [lindex $key 0]
   set lanes [lindex $column_chains $column]
   set row [lsort -integer -index 0 [dict get $bands $key]]
   set count [llength $row]
-  for {set i 0} {$i < $count} {incr i} {
-    set k [lindex $lanes [expr {$i * [llength $lanes] / $count}]]
-    dict lappend chain_flops $k [lindex $row $i 1]
+  lset column_flops $column [expr {[lindex $column_flops $column] + $count}]
+  set share [expr {double([lindex $column_flops $column]) / [llength $lanes]}]
+  set wants [lmap k $lanes {expr {max(0.0, $share - [llength [dict get $chain_flops $k]])}}]
+  set total [tcl::mathop::+ {*}$wants]
+  set sizes {}
+  set fractions {}
+  foreach want $wants {
+    set quota [expr {$want * $count / $total}]
+    lappend sizes [expr {int($quota)}]
+    lappend fractions [expr {$quota - int($quota)}]
+  }
+  set left [expr {$count - [tcl::mathop::+ {*}$sizes]}]
+  foreach j [lrange [lsort -real -decreasing -indices $fractions] 0 [expr {$left - 1}]] {
+    lset sizes $j [expr {[lindex $sizes $j] + 1}]
+  }
+  set i 0
+  foreach k $lanes size $sizes {
+    foreach item [lrange $row $i [expr {$i + $size - 1}]] {
+      dict lappend chain_flops $k [lindex $item 1]
+    }
+    incr i $size
   }
 }
 
