@@ -392,6 +392,8 @@ join_fences
 detailed_placement
 check_placement
 
+source [file join [file dirname [info script]] scan_tree.tcl]
+
 set reports $::env(OUT_DIR)/reports
 file mkdir $reports
 estimate_parasitics -placement
