@@ -138,12 +138,15 @@ foreach w [lreverse [lrange $joined 1 end]] {
   set buffer [drive $loads BUFx16f_ASAP7_75t_R scan_enable_spine [lrange [lindex $nodes $w] 0 1]]
   dict set spine $w [list [lindex $nodes $w 0] [lindex $nodes $w 1] [get_pins [get_full_name $buffer]/A]]
 }
+puts "scan_en spine: [dict size $spine] buffers"
+
+# the port buffer comes after the fences take in their buffers, or it would follow its load into one
+join_fences
 set loads [lmap c [dict get $children 0] {dict get $spine $c}]
 set port_buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -net [get_nets [$enable_net getName]] \
   -load_pins [lmap item $loads {lindex $item 2}] -location [list $port_x $port_y] \
   -buffer_name input_scan_en -net_name input_scan_en]
 lappend tree_buffers $port_buffer
-puts "scan_en spine: [dict size $spine] buffers"
 
 # the tree is kept from later repairs, which hold scan_en at 0 and see no slew on it
 set tree_nets [list $enable_net]
@@ -156,7 +159,6 @@ foreach net $tree_nets {
   $net setDoNotTouch 1
 }
 
-join_fences
 detailed_placement
 check_placement
 
