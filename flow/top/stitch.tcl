@@ -54,41 +54,26 @@ global_connect
 
 # logic columns from the slice placement: west strip, column channel, east strip
 # The column channel also takes the row channels over column A, which hold about 400 dispatch and write buffer
-# registers, so that its single chain gets a full share and not only the channel's transport registers. A flop
-# that global placement left over a slice of column A goes to the side that legalizing will move it to.
+# registers, so that its single chain gets a full share and not only the channel's transport registers.
 set slice_x {}
-set column_a_rows {}
 foreach slice [get_cells u_slice*] {
   set box [[$block findInst [get_full_name $slice]] getBBox]
   lappend slice_x [$box xMin] [$box xMax]
-  lappend column_a_rows [list [$box xMin] [$box yMin] [$box yMax]]
 }
 set slice_x [lsort -integer -unique $slice_x]
 set column_a_west [lindex $slice_x 0]
-set column_a_mid [expr {([lindex $slice_x 0] + [lindex $slice_x 1]) / 2}]
 set column_b_mid [expr {([lindex $slice_x 2] + [lindex $slice_x 3]) / 2}]
-set column_a_rows [lsearch -all -inline -index 0 -integer $column_a_rows $column_a_west]
 
-proc column_of {x y} {
-  global column_a_west column_a_mid column_b_mid column_a_rows
-  if {$x < $column_a_west} {
-    return 0
-  }
-  if {$x < $column_a_mid} {
-    foreach row $column_a_rows {
-      if {$y > [lindex $row 1] && $y < [lindex $row 2]} {
-        return 0
-      }
-    }
-  }
-  return [expr {$x < $column_b_mid ? 1 : 2}]
+proc column_of {x} {
+  global column_a_west column_b_mid
+  return [expr {$x < $column_a_west ? 0 : ($x < $column_b_mid ? 1 : 2)}]
 }
 
 # each chain runs down the column that its scan_in pin stands above
 set column_chains {{} {} {}}
 for {set k 0} {$k < $chains} {incr k} {
   set pin_box [[lindex [[$block findBTerm "scan_in\[$k\]"] getBPins] 0] getBBox]
-  set column [column_of [$pin_box xMin] [$pin_box yMin]]
+  set column [column_of [$pin_box xMin]]
   lset column_chains $column [concat [lindex $column_chains $column] $k]
 }
 
@@ -103,15 +88,14 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  dict lappend bands [list [column_of $x $y] [expr {-($y / $band)}]] [list $x $inst]
+  dict lappend bands [list [column_of $x] [expr {-($y / $band)}]] [list $x $inst]
   incr scan_flops
 }
 
 # in every band the column's chains share its flops by x, so they run side by side as lanes
 # Each lane takes what it still lacks of an equal part of the column's flops so far, so that rounding in bands of a
-# few flops does not always fall to the first lane, and runs through its bands east and west by turns.
+# few flops does not always fall to the first lane.
 set chain_flops [dict create]
-set turns [dict create]
 foreach k [concat {*}$column_chains] {
   dict set chain_flops $k {}
 }
@@ -138,18 +122,10 @@ foreach key [lsort -integer -index 1 [dict keys $bands]] {
   }
   set i 0
   foreach k $lanes size $sizes {
-    set segment [lrange $row $i [expr {$i + $size - 1}]]
-    incr i $size
-    if {$size == 0} {
-      continue
-    }
-    dict incr turns $k
-    if {[dict get $turns $k] % 2 == 0} {
-      set segment [lreverse $segment]
-    }
-    foreach item $segment {
+    foreach item [lrange $row $i [expr {$i + $size - 1}]] {
       dict lappend chain_flops $k [lindex $item 1]
     }
+    incr i $size
   }
 }
 
