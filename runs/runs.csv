@@ -74,3 +74,4 @@ top-19-abstract-bands,2026-12-24,koeiachain_nhr,detailed route (failed: 3072 vio
 top-20-hold-rounds,2026-12-24,koeiachain_nhr,ECO stage (trial),-223.0,-166440,-1.5,,0,,1099647
 top-signoff-05,2026-12-24,koeiachain_nhr,sign-off (whole run),-220.8,,-39.1,,2,,dded9c4
 top-signoff-06,2026-12-24,koeiachain_nhr,sign-off (whole run),-221.5,,-14.7,,2,8938,1099647
+top-21-scan-tree-and-chains,2026-12-24,koeiachain_nhr,sign-off (electrical and slack only),-173.5,,-81.0,,0,8381,8f759eb
