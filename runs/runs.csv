@@ -77,4 +77,4 @@ top-signoff-06,2026-12-24,koeiachain_nhr,sign-off (whole run),-221.5,,-14.7,,2,8
 slice-21-keepouts-bands-tree,2026-12-25,nhr_slice,sign-off (whole run; macro halos left out after two unrouted tries),2.9,,3.3,4,0,3186,26f8fb7
 top-22-grid-channels,2026-12-25,koeiachain_nhr,final (after the ECO stage) with sign-off ir and drc and routing,-233.9,-188285,-39.9,0,2,,553a704
 top-22-m5-shift-trial,2026-12-25,koeiachain_nhr,ECO stage (trial outside the tree),-150.3,-109621,-35.0,0,0,,uncommitted
-top-21-scan-tree-and-chains,2026-12-24,koeiachain_nhr,sign-off (electrical and slack only),-173.5,,-81.0,,0,8381,8f759eb
+top-21-scan-tree-and-chains,2026-12-25,koeiachain_nhr,sign-off (electrical and slack only),-173.5,,-81.0,,0,8381,8f759eb
