@@ -129,6 +129,46 @@ foreach key [lsort -integer -index 1 [dict keys $bands]] {
   }
 }
 
+# a column with fewer flops than its chains' share takes the north end of its western neighbour's lanes
+# Where global placement leaves few flops in the row channels over column A, the column channel's single chain
+# came out 25% short of the mean (913 flops against 1,220, run top-signoff-07). Those flops lead its chain, from
+# north to south, and one long step then joins them to the column's own.
+set target [expr {$scan_flops / $chains}]
+for {set column 1} {$column < 3} {incr column} {
+  set lanes [lindex $column_chains $column]
+  set donors [lindex $column_chains [expr {$column - 1}]]
+  if {[llength $lanes] == 0 || [llength $donors] == 0} {
+    continue
+  }
+  set have [tcl::mathop::+ {*}[lmap k $lanes {llength [dict get $chain_flops $k]}]]
+  set lack [expr {$target * [llength $lanes] - $have}]
+  if {$lack <= 0.05 * $target * [llength $lanes]} {
+    continue
+  }
+  set taken {}
+  while {[llength $taken] < $lack} {
+    set moved 0
+    foreach k $donors {
+      set flops [dict get $chain_flops $k]
+      if {[llength $taken] < $lack && [llength $flops] > $target} {
+        lappend taken [lindex $flops 0]
+        dict set chain_flops $k [lrange $flops 1 end]
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  set share [expr {([llength $taken] + [llength $lanes] - 1) / [llength $lanes]}]
+  set i 0
+  foreach k $lanes {
+    dict set chain_flops $k [concat [lrange $taken $i [expr {$i + $share - 1}]] [dict get $chain_flops $k]]
+    incr i $share
+  }
+  puts "column $column took [llength $taken] flops from the north end of column [expr {$column - 1}]"
+}
+
 # registers under one gate copy follow each other in a chain, so that a shift step seldom crosses between two
 # branches of the clock tree and needs a hold buffer
 dict for {k flops} $chain_flops {
