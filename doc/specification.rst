@@ -423,25 +423,27 @@ glitch-free, ``scan_mode`` is changed only while both clocks are stopped. The tr
 reaches the slice clock pins, the west strip, the transport registers and the east strip. It is
 balanced against the insertion delay of the slices as their Liberty views give it.
 
-The top's tree has a trunk of its own. From the mux, one root buffer drives column A's branch down
-the west strip and one drives column B's along the middle row channel and down the column channel,
-each with a node at the clock pin height of every slice row. A node feeds its slice, a tap for the
-transport fence beside it, in column B a tap for its result row across the slice, and taps for the
-unfenced registers nearest it. Below the taps and the clock gates the tree builder makes the leaves.
-Each branch is then delayed with small buffers until every register of the top meets the latest
-slice's registers (pin arrival plus the view's insertion delay). Since the slices cannot be clocked
-earlier than the trunk reaches them, that arrival sets the top's latency, about 860 ps at SS (run
-top-13).
+The top's tree has two trunks, both starting at the mux: one for the slice clock pins and one for the
+top's own registers. Each runs per column to a node between each pair of slice rows, reached through
+one repeater, so that every row sees the same buffers and wire at every corner, and the wires are twice
+the default width and spacing. The register trunk has a node at every slice row, which feeds the tap of
+the transport fence beside it and the taps of the unfenced registers nearest it; column B's trunk
+also crosses to the result rows. Below the taps and the clock gates the tree builder makes the leaves.
+In a stage of its own, which reads the tree back so that its wires are priced as in every later stage,
+each branch is then delayed with small buffers until every register of the top meets the latest
+slice's registers (pin arrival plus the view's insertion delay). The delay goes as high in the register
+trunk as its latest sinks allow, so that paths between two of the top's registers share most of it.
+Since the slices cannot be clocked earlier than their trunk reaches them, that arrival sets the top's
+latency, about 830 ps late at SS with the slice's shorter tree of run slice-21 (run top-23).
 
 The SRAM clock pins hang on the slice's register tree and are clocked with the registers that drive
-them. No early skew is built: on the final slice layout (run slice-signoff-05) the macros' clock pins
-arrive at 436 ps at SS (428 to 442 ps) against a register mean of 438 ps, and at 239 ps at FF against
-240 ps. The macro model needs 50 ps of hold on each input, 55 ps with the 10% derate of its
-typical-only view, and the hold uncertainty adds 8 ps. That requirement is met by the clock-to-output
-of the launching flop, the inverter behind its QN output and, where these fall short, hold buffers
-that the slice's hold repair inserts with a 10 ps margin. 291 of the 1,410 macro inputs of a slice
-(6 x 74 on the 256x64 macros and 7 x 138 on the 256x128 macros) are driven through such a buffer.
-The worst hold slack at a macro input is 89 ps at SS and 21 ps at FF, from the slice's extracted
+them. No early skew is built: on the final slice layout (run slice-21) the macros' clock pins arrive at
+321 to 354 ps at SS against a register mean of 313 ps, and at 215 to 248 ps at FF against 205 ps. The
+macro model needs 50 ps of hold on each input, 55 ps with the 10% derate of its typical-only view, and
+the hold uncertainty adds 8 ps. That requirement is met by the clock-to-output of the launching flop,
+the inverter behind its QN output and, where these fall short, hold buffers that the slice's hold repair
+inserts with a 10 ps margin. 268 of the 1,410 macro inputs of a slice are driven through such a buffer.
+The worst hold slack at a macro input is 109 ps at SS and 22 ps at FF, from the slice's extracted
 parasitics. After a macro read, the clock-to-output of 218 ps (240 ps derated) leaves about 400 ps
 for the bank mux and the data register. The macro figures come from the typical-only views and are
 estimates.
@@ -703,8 +705,13 @@ Step                Current at full load     Grid                               
 =================== ======================== ============================================ ========
 bump into M9 and M8 21 mA a bump             straps 2.0 um wide every 6.0 um a rail on      6.3 mV
                                              both layers, 17 x 18 cut V8 arrays
-M7 onto slice pins  114 mA a slice, 3.7 mA   M7 0.544 um wide every 3.6 um a rail, 4 x 7    6.3 mV
-                    a pin strap              cut V6 arrays at every crossing
+M7 onto slice pins  114 mA a slice, 3.7 mA   M7 0.544 um wide in VDD and VSS pairs 0.072    6.3 mV
+                    a pin strap              um apart every 3.625 um, a pair over the
+                                             middle of every slice, 4 x 7 cut V6 arrays
+                                             at every crossing
+top M5 to rails     up to 50 uA at a cell    M5 0.12 um every 5.4 um a rail, placed so      4.0 mV
+                                             that the column channel and the east strip
+                                             hold two pairs each
 slice M6 to M5      66 uA a crossing         M6 0.288 um every 5.4 um, 2 cut V5 arrays      1.0 mV
 slice M5 to rails   up to 50 uA at a clock   M5 0.12 um every 2.7 um a rail, a V2 to V4     3.2 mV
                     buffer                   stack (20 ohm) at every rail crossing
@@ -713,8 +720,9 @@ slice M5 to rails   up to 50 uA at a clock   M5 0.12 um every 2.7 um a rail, a V
 A bump spreads its current radially in the mesh, whose sheet resistance per rail is about three
 times that of one layer (1.2 ohm per square), so the drop from a 16 um pad to the edge of its 5,000
 um² share is about 21 mA x 1.2 / 2 pi x ln(40 / 8), or 6.4 mV. The sign-off analysis takes the
-current of each M6 pin strap of a slice at the middle of the strap. That current reaches it from the
-nearest M7 crossings along at most 1.8 um of M6 (1.3 ohm per um) and through their V6 arrays. In the
+current of each M6 pin strap of a slice at the middle of the strap, so a pair of M7 straps stands over
+the middle of every slice (run top-22); the rest of that current reaches the strap from the nearest M7
+crossings along at most 1.8 um of M6 (1.3 ohm per um) and through their V6 arrays. In the
 slice, the rails reach M5 only through the stacks, so the M5 pitch sets the drop. At 2.7 um a rail, a
 row in the narrowest channel (7 um less two 0.5 um halos) meets at least two straps of each net.
 

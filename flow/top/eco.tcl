@@ -8,12 +8,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # repair on extracted wires, each round routed and extracted again
-# The port budgets count from the register nearest the mean arrival on extracted wires, as in sign-off; read before
-# extraction, the constraints named another register and the flow read the ports about 20 ps better than sign-off (run top-23).
+# The port budgets count from the register nearest the mean arrival on extracted wires, as in sign-off. Read before
+# extraction, the constraints named another register, and the flow read the ports about 20 ps better than sign-off
+# (run top-23).
 set extraction "-ext_model_file $platform/rcx_patterns.rules"
 extract_parasitics -for_timing {*}$extraction
 read_sdc $::env(TOP_SDC)
-routed_timing_repair $extraction 0 5 $::env(ECO_ROUNDS) "-droute_end_iter $::env(ROUTE_ITERATIONS)"
+# setup first, with no hold work: where the hold buffers found no room the whole round was undone, its setup
+# repair with it (run top-24: every round of both calls undone, setup left at -137 ps)
+routed_timing_repair $extraction 0 -1000 $::env(ECO_ROUNDS) "-droute_end_iter $::env(ROUTE_ITERATIONS)"
 
 # hold rounds judged on hold and limits alone
 # The repair above undoes a round that loses total setup slack, even one that mends every hold miss and keeps
