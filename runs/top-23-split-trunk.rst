@@ -85,6 +85,7 @@ The last column (commit 2593953, before the grid of run top-22 and the scan tree
   hold/func/TT   -16.1 ps, 68 endpoints
   hold/func/FF   -31.9 ps, scan_in[7] to u_result_port0.out_data[509] (SI); 157 endpoints
   slew/func/SS   161 pins over, 0.544 ns at scan-enable pins of the dispatch (the scan_en tree of run top-21 was not in yet)
+  port_skew      39.5 / 41.7 / 43.8 ps at SS / TT / FF (at most 33.3; 44, 489 and 840 of 6,850 port registers over)
 
 Not kept
 --------
