@@ -35,6 +35,96 @@ proc input_pin {inst} {
   get_pins -of_objects $inst -filter "direction == input"
 }
 
+# registers far from their gate's others
+# Placement took a few write-word registers into the column channel, 160 um from the rest of their gate copy in
+# the west strip. Their leaf came 150 ps after the others and held back the delay that the register trunk shares
+# (run top-24). Such registers move to a gate of their own beside them, with the same clock, enable and test
+# enable.
+set far_limit [expr {40 * [$block getDbUnitsPerMicron]}]
+set far_groups [dict create]
+foreach gate [get_cells *u_icg*] {
+  set inst [$block findInst [get_full_name $gate]]
+  set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : [continue]}
+  }]
+  if {[llength $loads] < 4} {
+    continue
+  }
+  set xs [lsort -integer [lmap iterm $loads {[[$iterm getInst] getBBox] xMin}]]
+  set ys [lsort -integer [lmap iterm $loads {[[$iterm getInst] getBBox] yMin}]]
+  set middle_x [lindex $xs [expr {[llength $xs] / 2}]]
+  set middle_y [lindex $ys [expr {[llength $ys] / 2}]]
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    if {abs([$box xMin] - $middle_x) + abs([$box yMin] - $middle_y) > $far_limit} {
+      set key [list [$inst getName] [[[$inst findITerm ENA] getNet] getName] [[$iterm getInst] getRegion]]
+      dict lappend far_groups $key $iterm
+    }
+  }
+}
+set far_count 0
+set far_by_enable [dict create]
+dict for {key loads} $far_groups {
+  lassign $key gate_name enable region
+  set group [list $enable $region]
+  if {![dict exists $far_by_enable $group]} {
+    dict set far_by_enable $group [list $gate_name {}]
+  }
+  dict set far_by_enable $group [list [lindex [dict get $far_by_enable $group] 0] \
+    [concat [lindex [dict get $far_by_enable $group] 1] $loads]]
+}
+set far_clusters {}
+dict for {group entry} $far_by_enable {
+  lassign $group enable region
+  lassign $entry gate_name loads
+  set clusters {}
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    set placed 0
+    for {set i 0} {$i < [llength $clusters]} {incr i} {
+      lassign [lindex $clusters $i] x y members
+      if {abs([$box xMin] - $x) + abs([$box yMin] - $y) <= $far_limit} {
+        lset clusters $i [list $x $y [concat $members [list $iterm]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list [$box xMin] [$box yMin] [list $iterm]]
+    }
+  }
+  foreach cluster $clusters {
+    lappend far_clusters [list $gate_name $region [lindex $cluster 2]]
+  }
+}
+foreach cluster $far_clusters {
+  lassign $cluster gate_name region loads
+  set gate [$block findInst $gate_name]
+  set name "${gate_name}_far$far_count"
+  set copy [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block "${name}_clock"]
+  [$copy findITerm GCLK] connect $net
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+    set box [[$iterm getInst] getBBox]
+    incr x [$box xMin]
+    incr y [$box yMin]
+  }
+  $copy setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $copy setPlacementStatus PLACED
+  if {$region ne "NULL"} {
+    $region addInst $copy
+  }
+  incr far_count
+  puts "gate $name for [llength $loads] registers"
+}
+
 # clock gates to the middle of their registers
 # each original gate stays where placement put it for its whole enable group, while the copies take all but the
 # first share of its registers: its wire reached 250 um, and its registers came 80 to 150 ps after the others
