@@ -78,3 +78,7 @@ slice-21-keepouts-bands-tree,2026-12-25,nhr_slice,sign-off (whole run; macro hal
 top-22-grid-channels,2026-12-25,koeiachain_nhr,final (after the ECO stage) with sign-off ir and drc and routing,-233.9,-188285,-39.9,0,2,,553a704
 top-22-m5-shift-trial,2026-12-25,koeiachain_nhr,ECO stage (trial outside the tree),-150.3,-109621,-35.0,0,0,,uncommitted
 top-21-scan-tree-and-chains,2026-12-25,koeiachain_nhr,sign-off (electrical and slack only),-173.5,,-81.0,,0,8381,8f759eb
+top-23-split-trunk,2026-12-25,koeiachain_nhr,sign-off slack clocks electrical (split trunks and balance stage on the slice of slice-21; before the grid of top-22 and the scan tree of top-21),-31.4,-2823,-39.0,,0,,2593953
+top-24-merged,2026-12-25,koeiachain_nhr,final (merged flow; chains of top-21),-59.6,-9328,-36.9,0,0,,0add0e9
+top-24-chain3,2026-12-25,koeiachain_nhr,final (chain 3 balanced; first ECO call on setup alone),-138.7,-16533,-37.3,0,0,,89d92eb
+top-24-far-gates,2026-12-25,koeiachain_nhr,final (far gate registers on gates of their own),-22.1,-206,-26.2,0,0,,4ef6667

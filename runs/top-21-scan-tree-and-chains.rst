@@ -99,3 +99,7 @@ simulation, power, IR drop and DRC. The layout of the committed flow (commit 69c
 not built as such, because it differs from run 1 only in the port buffer's place. The build folder holds run
 3's layout. The pending rows ``koeiachain_nhr:electrical`` and ``floorplan.chain.*`` had no miss under them
 in run 1. In run 3 electrical failed on long wires that the row does not describe.
+
+In the merged flow the scan_en tree is built at the end of the balance stage (``flow/top/balance.tcl``),
+after that stage's repairs, and the chain balance of this run gave chain 3 only 913 flops on the merged
+placement; ``flow/top/stitch.tcl`` now tops up a short column from its western neighbour (run top-24).

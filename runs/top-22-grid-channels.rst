@@ -115,3 +115,6 @@ two of 1.26 um, about 36 free tracks a pitch against 34.
 Not checked: the other sign-off checks of the new layout (clocks, electrical, LVS and the rest); the power
 figures and the IR maps, which were not redrawn. The specification's grid table (M7 every 3.6 um) was not
 updated. The pending row ``koeiachain_nhr:ir`` must go, as the check says.
+
+The second variant was taken into the flow (commit 3d8b3b4) and the specification's grid table updated; its
+sign-off IR figures are those of run top-signoff-07.
