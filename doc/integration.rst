@@ -100,7 +100,9 @@ present where they are read.
 
 The slice abstract blocks M1 to M5 over its whole outline and keeps its M6 straps, which are also
 its VDD and VSS pins, so that the top can route over it on M6 between the straps and on M7. M2 and
-M4 stay open along the edges for pin access. The top-level abstract blocks every layer that the top
+M4 stay open 0.3 um along the west and east edges for pin access, except where the slice's own wires
+lie: a wire on a pin's own track shows as part of that pin, and every other one as an obstruction
+(``scripts/check_edge_bands.py`` checks the abstract against the routed slice). The top-level abstract blocks every layer that the top
 uses over its outline, since the level above routes nothing across the block. Its VDD and VSS pins
 are the pieces of M9 strap under the 16 um bump pads of each net, in the checkerboard bump map of
 the specification (Power grid and IR drop). Its data pins are on M4 at the west and east edges, and the scan
@@ -157,8 +159,9 @@ Reset
 Scan
 ====
 
-The block has 40 scan chains of about 1,600 flops each (first estimate), 8 in the top and 4 in
-each slice, shifted by ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1. The chain numbering
+The block has 40 scan chains, shifted by ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1: 8 in
+the top of 1,201 to 1,234 flops and 4 in each slice of 1,211 or 1,212 flops. A flush of every chain
+takes 1,362 shift cycles (``scripts/check_scan_sim.py`` on the final netlists of commit 4ef6667). The chain numbering
 is given in the *Koeiachain-NHR interface*, section Top-level ports.
 
 Status and open items
