@@ -82,3 +82,5 @@ top-23-split-trunk,2026-12-25,koeiachain_nhr,sign-off slack clocks electrical (s
 top-24-merged,2026-12-25,koeiachain_nhr,final (merged flow; chains of top-21),-59.6,-9328,-36.9,0,0,,0add0e9
 top-24-chain3,2026-12-25,koeiachain_nhr,final (chain 3 balanced; first ECO call on setup alone),-138.7,-16533,-37.3,0,0,,89d92eb
 top-24-far-gates,2026-12-25,koeiachain_nhr,final (far gate registers on gates of their own),-22.1,-206,-26.2,0,0,,4ef6667
+top-signoff-07,2026-12-25,koeiachain_nhr,sign-off (whole run),-29.1,,-52.0,,0,8382,4ef6667
+slice-signoff-08,2026-12-25,nhr_slice,sign-off (whole run; layout of slice-21 with the abstract of commit 78c862d),2.9,,3.3,,0,3186,78c862d
