@@ -52,14 +52,15 @@ each port, with 8 ps of uncertainty.
 Corner      Insertion delay, ``clk`` pin to   Skew of the port registers
             reference edge
 =========== ================================= =====================================
-SS          932 ps                            53 ps from the mean at the most
-TT          678 ps                            81 ps
-FF          528 ps                            94 ps
+SS          799 ps                            45 ps from the mean at the most
+TT          589 ps                            51 ps
+FF          465 ps                            60 ps
 =========== ================================= =====================================
 
 The figures are the mean clock arrival at the port registers and their largest distance from it, as
-the whole sign-off run top-signoff-06 measured them on the routed top (commit 1099647). The tree is
-balanced at the slow corner, so the fast corners spread more; the limit of 33 ps is not met yet.
+the whole sign-off run top-signoff-07 measured them on the routed top (commit 4ef6667). All but 9 of the
+6,850 port registers lie within 33 ps of the mean at every corner; the 9 are the scan stages at the south
+end of the column channel, which face only the scan ports. The limit of 33 ps is not met yet.
 
 Hand-off views
 ==============
@@ -167,20 +168,19 @@ is given in the *Koeiachain-NHR interface*, section Top-level ports.
 Status and open items
 =====================
 
-The slice (``nhr_slice``) is signed off: its whole sign-off run and its release run both give SIGNOFF
-PASS on the layout of commit 2c8cdf8 (run slice-signoff-07). The top (``koeiachain_nhr``) is not signed
-off; its last whole run is top-signoff-06 (commit 1099647). Each open item stands in ``signoff/pending``
-with its figure and cause:
+The slice (``nhr_slice``) is signed off: its whole sign-off run gives SIGNOFF PASS on the layout of run
+slice-21 with the abstract of commit 78c862d (run slice-signoff-08). The top (``koeiachain_nhr``) is not
+signed off; its last whole run is top-signoff-07 (commit 4ef6667). Each open item stands in
+``signoff/pending`` with its figure and cause:
 
-* setup at SS, -221 ps (ingress input into a port queue register), and hold, -5 ps at SS and -15 ps at
-  FF on slice outputs into the top's result and scan registers;
-* the skew of the port registers around the reference edge (53, 81 and 94 ps against 33 ps), which
-  chip-level timing of the port budgets must allow for until it is closed;
-* slew over 0.32 ns at 81 pins at SS, 70 of them scan-enable pins on one branch of the scan-enable tree;
-* static IR drop of the top's share, 1.98% (VDD) and 1.85% (VSS) against 1.8% at full load;
-* M4 line-end spacing markers where top wires meet a slice's east edge;
+* setup at SS, -29 ps on 150 ingress endpoints (TT and FF pass), and hold, -52 ps at SS and
+  -37 ps at FF, worst on scan paths (slice scan outputs into the top's scan stages, ``scan_in`` ports into
+  the result registers' scan inputs);
+* the skew of 9 port registers around the reference edge (45, 51 and 60 ps against 33 ps), the scan
+  stages at the south end of the column channel;
+* slew over 0.32 ns at 30 pins at SS, at the far end of long north-south wires between repeaters;
 * the die area of 243,982 um2 against the goal of 208,700 um2, with the slice at 28.7% utilization
-  against 66%, and the top's scan chain 3 shorter than the others (838 flops against 1,107 to 1,407);
+  against 66%;
 * no instance halos around the slice's SRAM macros in the delivered DEF (placement regions keep cells
   off them).
 
