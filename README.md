@@ -44,7 +44,7 @@ is frozen at commit fcca7f3 (specification, RTL freeze).
 | idle standard-cell power | at most 15% of full load | 2.8% (7.2 mW of 262.5 mW; 669.5 mW with the SRAMs by the specification's figures) | scripts/power_workloads.py --jobs 3 at TT on the final layouts of commit 1099647, both levels extracted (runs/top-signoff-06) |
 | 25% load standard-cell power | at most 40% of full load | 29.6% (77.8 mW) | as above |
 | static IR drop at full load (sign-off's split) | top 1.8%, slice 0.6% | top 1.49% (VDD), 1.48% (VSS); slice 0.47% (VDD), 0.44% (VSS) | runs/top-signoff-07, runs/slice-signoff-08 |
-| static IR drop at 1.25 x full load, both levels summed | at most 3% per rail | VDD 2.99% (top 2.46% + slice 0.52%), VSS 2.80% (2.30% + 0.49%), scaled from sign-off's node voltages | scripts/ir_map.py --signoff-top/--signoff-slice on runs top-signoff-06 and slice-signoff-07; maps in doc/images/ir_*.png |
+| static IR drop at 1.25 x full load, both levels summed | at most 3% per rail | VDD 2.44% (top 1.86% + slice 0.58%), VSS 2.40% (1.86% + 0.54%), scaled from sign-off's node voltages | scripts/ir_map.py --signoff-top/--signoff-slice on runs top-signoff-07 and slice-signoff-08; maps in doc/images/ir_*.png |
 | no control output unknown after reset (four-state) | none | none, on the final layout netlists of both levels (top: 280 of 280 lookups returned; slice: 32 of 32) | scripts/four_state_sim.py LEVEL NETLIST on the layouts of commit 4ef6667 (runs/top-signoff-07) |
 | scan shift of every chain | all chains flush | top: 40 chains through the slices' netlists, 1,362 shift cycles, 0 wrong bits; slice: 4 chains, 1,340 cycles, 0 wrong | scripts/check_scan_sim.py on the final layout netlists of commit 4ef6667 (runs/top-signoff-07) |
 | reset rules (minimum length, first cycle, write slots, random start) | every item | all runs pass | sign-off bench test=reset and test=start, scripts/four_state_sim.py --rtl |
