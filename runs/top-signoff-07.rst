@@ -54,3 +54,10 @@ cycles); ``scripts/four_state_sim.py`` found no unknown control output after res
 280 lookups returned; slice: 32 of 32); ``scripts/check_floorplan.py`` passes every item of the top (61),
 chains included; ``scripts/flat_timing.py`` with the top's final extraction read -29.2 ps setup and -26.1 ps
 hold at SS and -29.0 ps hold at FF, and fails as sign-off does.
+
+Power on this layout: ``scripts/power_workloads.py --jobs 3 --top-spef build/koeiachain_nhr/final/koeiachain_nhr.spef``
+(about 45 minutes, beside the sign-off run) passed its 96 items: standard cells at TT 274.9 mW at full load,
+83.7 mW (30.5%) at 25% load and 9.4 mW (3.4%) idle; 681.9 mW at full load with the SRAM estimate. Drop maps at
+1.25 times full load from this run's node voltages (``scripts/ir_map.py --signoff-top``, with run
+slice-signoff-08 for the slice): top 1.86% on each rail, summed with the slice's 0.58% and 0.54% to 2.44% and
+2.40% against 3%.
