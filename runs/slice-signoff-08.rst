@@ -9,5 +9,6 @@ the pin and every other band shape is obstructed (1,482 shapes joined to 829 pin
 
 ``signoff run signoff/nhr_slice.toml --out build/signoff/nhr_slice``: SIGNOFF PASS, 28 checks, setup +2.9 ps
 at SS and hold +3.3 ps at FF as in run slice-21. ``scripts/check_edge_bands.py`` passes on the new abstract.
-The top's run on this abstract (top-signoff-07) finds no M4.S.2 marker. The release run (``--release``) was
-not repeated on this abstract.
+The top's run on this abstract (top-signoff-07) finds no M4.S.2 marker. The release run
+(``signoff run signoff/nhr_slice.toml --release --out build/signoff/nhr_slice-release``) gives SIGNOFF PASS
+too.
