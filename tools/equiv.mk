@@ -77,6 +77,10 @@ proc output_net {inst} {
 }
 
 # gate copies folded back onto the gate whose name they extend, shortest names first
+# the layout marks the scan_en tree's nets dont_touch, which would refuse to let a copy go
+foreach net [$$block getNets] {
+  $$net setDoNotTouch 0
+}
 set gates {}
 foreach inst [$$block getInsts] {
   if {[string match $$::env(EQUIV_CLOCK_GATES)* [[$$inst getMaster] getName]]} {
