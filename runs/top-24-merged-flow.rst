@@ -51,5 +51,8 @@ final, worst / total setup                 -59.6 ps / -9.3 ns    -138.7 ps / -16
 final, worst hold                          -36.9 ps              -37.3 ps              see top-signoff-07
 =========================================  ====================  ====================  ====================
 
+The placement of the last two columns (ideal clocks) misses setup by 36.2 ps (total -0.18 ns), 3 ps outside
+the placed-timing target of -33 ps; the first merged placement was not measured apart.
+
 Every routed layout had 0 router violations and 0 wiring faults. The scan_en tree reported 0 enable pins over
 320 ps in each (worst 127.8 ps at SS with scan_en free). Sign-off of the last layout: run top-signoff-07.

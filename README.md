@@ -27,8 +27,8 @@ is frozen at commit fcca7f3 (specification, RTL freeze).
 |---|---|---|---|
 | lookups per 128 cycles, lowest slice | at least 127 | 127 | sign-off bench, test=workload (slice-signoff-08) |
 | latency, ingress to result | at most 22 cycles | 16 | sign-off bench, test=workload (slice-signoff-08) |
-| placed setup WNS at SS, slice | no worse than -33 ps | +19.7 ps | runs/slice-16 (bd37a5d) |
-| placed setup WNS at SS, top | no worse than -33 ps | -0.1 ps | runs/top-14 (139d3df) |
+| placed setup WNS at SS, slice | no worse than -33 ps | +47.6 ps | runs/slice-21 (26f8fb7) |
+| placed setup WNS at SS, top | no worse than -33 ps | -36.2 ps, missed by 3 ps (the flow's placed timing, ideal clocks; total -0.18 ns) | runs/top-24 (placement of commit 89d92eb, unchanged in 4ef6667) |
 | routed setup / hold at SS and FF, slice | no negative slack | +2.9 ps / +3.3 ps (sign-off) | runs/slice-signoff-08 (layout of slice-21, abstract of 78c862d) |
 | routed setup / hold, top | no negative slack | -29.1 ps at SS (TT and FF pass) / -52.0 ps at SS, -36.4 ps at TT, -37.0 ps at FF (sign-off) | runs/top-signoff-07 (4ef6667) |
 | router violations, DRC and LVS, slice | none | 0 markers; drc and lvs pass | runs/slice-signoff-08 |
@@ -54,7 +54,7 @@ is frozen at commit fcca7f3 (specification, RTL freeze).
 Closed: the specification with its review table, the reference model, the RTL of both levels (frozen),
 the self-checking testbench with the reset rules (all runs pass in the sign-off bench and in the
 four-state simulator; mutants 30 of 30 and 18 of 20 control mutants at the top, 90% and 85% at the slice),
-equivalence of both levels' netlists with the RTL, both levels placed within the placed-timing target, the
+equivalence of both levels' netlists with the RTL, the slice placed within the placed-timing target, the
 slice as a whole (SIGNOFF PASS), the hand-off views of both levels (`make views`: GDS, LEF, Liberty at SS,
 TT and FF, netlist, SPEF and the SDC of each mode), and at the top its IR drop, its DRC at the slices'
 edges (the slice abstract now shows the slice's own wires in its edge bands) and the balance of its scan
@@ -62,7 +62,8 @@ chains. The six slice mutants that the sign-off bench misses are listed in runs/
 project's own monitors (`make ce-check`, `make gate-check`) catch five of them, and mutant 103 is caught by
 nothing (runs/slice-bench-mutants.rst).
 
-Open, each listed in `signoff/pending`: the top's setup at SS (-29 ps on ingress inputs) and hold (-52 ps at
+Open: the top's placed timing, 3 ps outside its target of -33 ps (-36.2 ps, run top-24). Open and listed in
+`signoff/pending`: the top's setup at SS (-29 ps on ingress inputs) and hold (-52 ps at
 SS, -37 ps at FF, worst on scan paths), whose hold buffers found no room in the rows of the strips; the skew of
 nine port registers, the scan stages at the south end of the column channel; 30 slew misses on long
 north-south wires between repeaters; the 66% partition utilization and with it the top's die goal; and
