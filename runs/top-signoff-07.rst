@@ -61,3 +61,7 @@ Power on this layout: ``scripts/power_workloads.py --jobs 3 --top-spef build/koe
 1.25 times full load from this run's node voltages (``scripts/ir_map.py --signoff-top``, with run
 slice-signoff-08 for the slice): top 1.86% on each rail, summed with the slice's 0.58% and 0.54% to 2.44% and
 2.40% against 3%.
+
+``make views-koeiachain_nhr`` then wrote the top's hand-off views from this layout: the LEF abstract, Liberty
+at SS, TT and FF (each corner in a session of its own), the netlist, the SPEF and the SDC of each mode, with
+the slice's views of run slice-signoff-08 beside them.
