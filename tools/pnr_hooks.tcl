@@ -20,3 +20,26 @@ proc routed_timing_repair {extraction setup_margin hold_margin rounds route_args
   repair_routed_timing -extract_args $extraction -setup_margin $setup_margin -hold_margin $hold_margin \
     -rounds $rounds -route_args $route_args
 }
+
+# small edits on a routed design: open the edit session before the edits, then place the changed cells, route
+# the changed nets (detailed too) and extract; returns the router's violation count
+proc edits_open {} {
+  follow_edits
+}
+proc edits_route {route_args extraction} {
+  set result [follow_edits -detailed -route_args $route_args -extract_args $extraction]
+  puts "edits routed: $result"
+  return [dict get $result violations]
+}
+
+# a trial that can be taken back with its wires, parasitics and constraints
+proc trial_open {} {
+  begin_trial
+}
+proc trial_close {keep} {
+  if {$keep} {
+    end_trial -keep
+  } else {
+    end_trial -undo
+  }
+}
