@@ -62,7 +62,7 @@ $(eval $(call top_stage,stitch,$(TOP_BUILD)/4_global.odb,GATE_LIMIT=$(TOP_GATE_L
 $(eval $(call top_stage,detail,$(TOP_BUILD)/5_stitched.odb))
 $(eval $(call top_stage,groute,$(TOP_BUILD)/6_placed.odb))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/6_placed.odb))
-$(eval $(call top_stage,balance,$(TOP_BUILD)/8_tree.odb flow/top/scan_tree.tcl))
+$(eval $(call top_stage,balance,$(TOP_BUILD)/8_tree.odb flow/top/scan_tree.tcl flow/top/clock_arrivals.tcl))
 $(eval $(call top_stage,route,$(TOP_BUILD)/8_cts.odb $(PNR_HOOKS_FILE),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)))
 $(eval $(call top_stage,eco,$(TOP_BUILD)/9_route.odb $(TOP_SLICE_LIB_FAST) $(PNR_HOOKS_FILE),ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_HOLD_ROUNDS=$(TOP_ECO_HOLD_ROUNDS) ECO_HOLD_SETUP_FLOOR=$(TOP_ECO_HOLD_SETUP_FLOOR) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST)))
 $(eval $(call top_stage,final,$(TOP_BUILD)/10_eco.odb $(PNR_HOOKS_FILE)))
