@@ -10,6 +10,7 @@ TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
 TOP_SLICE_LEF ?= $(SLICE_BUILD)/views/$(SLICE).lef
 TOP_SLICE_LIB ?= $(SLICE_BUILD)/views/$(SLICE)_SS.lib
 TOP_SLICE_LIB_FAST ?= $(SLICE_BUILD)/views/$(SLICE)_FF.lib
+TOP_SLICE_LIB_TYPICAL ?= $(SLICE_BUILD)/views/$(SLICE)_TT.lib
 
 TOP_ALL := place-$(TOP)
 
@@ -45,8 +46,11 @@ TOP_GRID_SETTINGS = BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_PAD=$(TOP_BUMP_PAD) GRID_U
 TOP_GATE_LIMIT := 24
 TOP_ROUTE_ITERATIONS := 20
 TOP_ECO_ROUNDS := 4
-TOP_ECO_HOLD_ROUNDS := 2
+TOP_ECO_HOLD_ROUNDS := 0
 TOP_ECO_HOLD_SETUP_FLOOR := -1000
+TOP_SKEW_LIMIT := 24
+TOP_FIX_HOLD_TARGET := 0
+TOP_FIX_ROUNDS := 3
 
 # $(call top_stage,NAME,DATABASE_IN,STAGE_SETTINGS)
 define top_stage
@@ -64,8 +68,13 @@ $(eval $(call top_stage,groute,$(TOP_BUILD)/6_placed.odb))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/6_placed.odb))
 $(eval $(call top_stage,balance,$(TOP_BUILD)/8_tree.odb flow/top/scan_tree.tcl flow/top/clock_arrivals.tcl))
 $(eval $(call top_stage,route,$(TOP_BUILD)/8_cts.odb $(PNR_HOOKS_FILE),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)))
-$(eval $(call top_stage,eco,$(TOP_BUILD)/9_route.odb $(TOP_SLICE_LIB_FAST) $(PNR_HOOKS_FILE),ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_HOLD_ROUNDS=$(TOP_ECO_HOLD_ROUNDS) ECO_HOLD_SETUP_FLOOR=$(TOP_ECO_HOLD_SETUP_FLOOR) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST)))
-$(eval $(call top_stage,final,$(TOP_BUILD)/10_eco.odb $(PNR_HOOKS_FILE)))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/9_skew.odb $(TOP_SLICE_LIB_FAST) $(PNR_HOOKS_FILE),ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_HOLD_ROUNDS=$(TOP_ECO_HOLD_ROUNDS) ECO_HOLD_SETUP_FLOOR=$(TOP_ECO_HOLD_SETUP_FLOOR) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST)))
+$(eval $(call top_stage,skew,$(TOP_BUILD)/9_route.odb $(TOP_SLICE_LIB_FAST) flow/top/skew_fast.tcl flow/top/clock_arrivals.tcl flow/top/parasitics.tcl flow/top/extract.tcl $(PNR_HOOKS_FILE),SKEW_LIMIT=$(TOP_SKEW_LIMIT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) LIBS_FF="$(LIBS_FF)"))
+TOP_FIX_SETTINGS = FIX_INPUT=10_eco.odb FIX_HOLD_TARGET=$(TOP_FIX_HOLD_TARGET) FIX_ROUNDS=$(TOP_FIX_ROUNDS) \
+  ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) SLICE_LIB_TYPICAL=$(TOP_SLICE_LIB_TYPICAL) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
+  LIBS_SS="$(LIBS_SS)" LIBS_TT="$(LIBS_TT)" LIBS_FF="$(LIBS_FF)"
+$(eval $(call top_stage,fix,$(TOP_BUILD)/10_eco.odb $(TOP_SLICE_LIB_TYPICAL) $(TOP_SLICE_LIB_FAST) flow/top/parasitics.tcl flow/top/extract.tcl $(PNR_HOOKS_FILE),$(TOP_FIX_SETTINGS)))
+$(eval $(call top_stage,final,$(TOP_BUILD)/10_fix.odb $(PNR_HOOKS_FILE)))
 
 # $(call top_run,NAME,EXTRA_ENV)
 define top_run
@@ -125,6 +134,17 @@ $(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/eco.stamp
 	$(call top_run,eco,ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_HOLD_ROUNDS=$(TOP_ECO_HOLD_ROUNDS) ECO_HOLD_SETUP_FLOOR=$(TOP_ECO_HOLD_SETUP_FLOOR) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST))
 	@$(call pnr_summary,$(TOP_BUILD)/logs/eco.log,4)
 
+# the ports' registers brought within the skew limit on extracted wires, the fast corner's arrivals first
+$(TOP_BUILD)/9_skew.odb: $(TOP_BUILD)/skew.stamp
+	$(call top_run,skew_fast,SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) LIBS_FF="$(LIBS_FF)")
+	$(call top_run,skew,SKEW_LIMIT=$(TOP_SKEW_LIMIT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
+	@grep -h '^routed\|^after\|^as planned\|^beyond\|^skew:\|^a delay' $(TOP_BUILD)/logs/skew.log
+
+# last repairs aimed at named pins: delay cells before hold misses, repeaters on wires over the slew limit
+$(TOP_BUILD)/10_fix.odb: $(TOP_BUILD)/fix.stamp
+	$(call top_run,fix,$(TOP_FIX_SETTINGS))
+	@grep -h '^after\|^round\|^hold round\|^slew\|^fix stage' $(TOP_BUILD)/logs/fix.log
+
 # final layout: fill, checks, netlist
 TOP_FINAL := $(TOP_BUILD)/final/$(TOP)
 $(TOP_FINAL).odb: $(TOP_BUILD)/final.stamp
@@ -169,7 +189,7 @@ $(TOP_BUILD)/views.stamp: FORCE $(TOP_VIEWS_INPUTS)
 $(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_BUILD)/views.stamp
 	@mkdir -p $(TOP_BUILD)/logs
 	env $(TOP_PNR_ENV) VIEW_CORNER=$* VIEW_DATABASE=$(TOP_FINAL).odb VIEW_SDC=$(TOP_VIEW_SDC) VIEW_DIR=$(TOP_VIEWS) \
-	  VIEW_SLICE_LIB=$(SLICE_BUILD)/views/$(SLICE)_$*.lib \
+	  VIEW_SLICE_LIB=$(SLICE_BUILD)/views/$(SLICE)_$*.lib VIEW_LIBS="$(LIBS_$*)" \
 	  $(call pnr_run,flow/top/views.tcl,$(TOP_BUILD)/logs/views_$*.log,$(TOP_THREADS)) \
 	  || { tail -30 $(TOP_BUILD)/logs/views_$*.log; exit 1; }
 
@@ -195,7 +215,7 @@ $(TOP_IMAGE): $(TOP_BUILD)/6_placed.def flow/top/image.tcl
 	  || { tail -20 $(TOP_BUILD)/logs/image.log; exit 1; }
 	convert $(TOP_BUILD)/placed_full.png -resize 360x -strip $@
 
-.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) groute-$(TOP) cts-$(TOP) route-$(TOP) eco-$(TOP) final-$(TOP) image-$(TOP) clean-$(TOP)
+.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) groute-$(TOP) cts-$(TOP) route-$(TOP) eco-$(TOP) skew-$(TOP) fix-$(TOP) final-$(TOP) image-$(TOP) clean-$(TOP)
 synth-$(TOP): $(TOP_NETLIST)
 floorplan-$(TOP): $(TOP_BUILD)/3_pdn.odb
 place-$(TOP): $(TOP_BUILD)/6_placed.odb
@@ -203,6 +223,8 @@ groute-$(TOP): $(TOP_BUILD)/7_groute.odb
 cts-$(TOP): $(TOP_BUILD)/8_cts.odb
 route-$(TOP): $(TOP_BUILD)/9_route.odb
 eco-$(TOP): $(TOP_BUILD)/10_eco.odb
+skew-$(TOP): $(TOP_BUILD)/9_skew.odb
+fix-$(TOP): $(TOP_BUILD)/10_fix.odb
 final-$(TOP): $(TOP_FINAL).gds
 image-$(TOP): $(TOP_IMAGE)
 

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] libs.tcl]
 
-read_db $::env(OUT_DIR)/9_route.odb
+read_db $::env(OUT_DIR)/9_skew.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
@@ -23,8 +23,13 @@ routed_timing_repair $extraction 0 -1000 $::env(ECO_ROUNDS) "-droute_end_iter $:
 # the worst setup slack (run top-20: hold -36 to +0.2 ps, setup WNS unchanged, total 3% worse). Aimed at a setup
 # slack far below the worst miss, no setup end counts as failing, so these rounds are kept for what they do to
 # hold and limits; setup is still repaired where a round breaks it.
-routed_timing_repair $extraction $::env(ECO_HOLD_SETUP_FLOOR) 5 $::env(ECO_HOLD_ROUNDS) \
-  "-droute_end_iter $::env(ROUTE_ITERATIONS)"
+# None by default: the fix stage mends hold on sign-off's parasitics with a few cells at each miss, where these
+# rounds' thousands of buffers at a 5 ps margin filled the strips' rows, and the fix stage's cells then found no
+# room (run top-27: 4,578 sites short)
+if {$::env(ECO_HOLD_ROUNDS) > 0} {
+  routed_timing_repair $extraction $::env(ECO_HOLD_SETUP_FLOOR) 5 $::env(ECO_HOLD_ROUNDS) \
+    "-droute_end_iter $::env(ROUTE_ITERATIONS)"
+}
 wiring_check
 
 set reports $::env(OUT_DIR)/reports

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] libs.tcl]
 
-read_db $::env(OUT_DIR)/10_eco.odb
+read_db $::env(OUT_DIR)/10_fix.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl

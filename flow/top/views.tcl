@@ -10,10 +10,10 @@ read_lef $::env(SLICE_LEF)
 
 # one corner a session, the slices by their own view at the same corner
 # with several corners loaded the fast view gets the slow clock-to-output, which hides hold misses above
-foreach group {AO INVBUF OA SIMPLE SEQ} {
-  foreach vt {RVT LVT SLVT} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]
-  }
+# the platform's list of the corner's libraries, as sign-off reads them (the kit ships a second release of one
+# fast library, which a pattern would also take)
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
 }
 read_liberty $::env(VIEW_SLICE_LIB)
 
