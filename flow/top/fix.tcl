@@ -38,9 +38,11 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set hold_target $::env(FIX_HOLD_TARGET)
 set delay_cell BUFx2_ASAP7_75t_R
-# what one delay cell adds at each corner, at least, and at SS at most
+# what one delay cell adds at each corner, at least, and what it is taken to cost at SS; the cost is checked after
+# routing, where a round that loses more than 3 ps of setup is taken back (counted at 30 ps, 418 endpoints of run
+# top-27 were left short of setup slack, at 24 ps 125, for 0.2 ps of setup)
 set cell_step [dict create slow 20.0 typical 14.0 fast 10.0]
-set cell_slow 30.0
+set cell_slow 24.0
 
 # each round's decisions on the parasitics as sign-off extracts them
 proc timing {label name} {
@@ -126,7 +128,7 @@ proc fix_hold {round} {
       if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} {
         continue
       }
-      set allowed [expr {int(floor(([get_property $pin slack_max] - 3.0) / $cell_slow))}]
+      set allowed [expr {int(floor(([get_property $pin slack_max] - 1.0) / $cell_slow))}]
       set take [expr {min($cells, $allowed)}]
       if {$take > $best_cells} {
         set best $pin
