@@ -84,3 +84,9 @@ top-24-chain3,2026-12-25,koeiachain_nhr,final (chain 3 balanced; first ECO call 
 top-24-far-gates,2026-12-25,koeiachain_nhr,final (far gate registers on gates of their own),-22.1,-206,-26.2,0,0,,4ef6667
 top-signoff-07,2026-12-25,koeiachain_nhr,sign-off (whole run),-29.1,,-52.0,,0,8382,4ef6667
 slice-signoff-08,2026-12-25,nhr_slice,sign-off (whole run; layout of slice-21 with the abstract of commit 78c862d),2.9,,3.3,,0,3186,78c862d
+top-25-clock-experiments,2026-12-25,koeiachain_nhr,route (scan stages on taps of their own; not kept),-116.4,,-34.3,,,,uncommitted
+top-26-fix-stage,2026-12-25,koeiachain_nhr,fix (first form; on the ECO database of top-24),-24.2,,-26.8,,0,,uncommitted
+top-signoff-08,2026-12-25,koeiachain_nhr,sign-off (whole run; layout of top-26),-29.0,,-25.3,,0,8424,uncommitted
+top-27-skew-stage,2026-12-25,koeiachain_nhr,fix (skew stage; ECO on setup alone; fix stage on sign-off's parasitics),-9.9,-845,-26.0,,0,,7b66b20
+top-28-scan-taps-with-skew-stage,2026-12-25,koeiachain_nhr,ECO (scan stages on taps of their own with the skew stage; not kept),-116.6,,-34.3,,,,uncommitted
+top-signoff-09,2026-12-25,koeiachain_nhr,sign-off (whole run),-5.4,,-23.2,,0,8352,7b66b20
