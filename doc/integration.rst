@@ -52,15 +52,16 @@ each port, with 8 ps of uncertainty.
 Corner      Insertion delay, ``clk`` pin to   Skew of the port registers
             reference edge
 =========== ================================= =====================================
-SS          799 ps                            45 ps from the mean at the most
-TT          589 ps                            51 ps
-FF          465 ps                            60 ps
+SS          799 ps                            27 ps from the mean at the most
+TT          589 ps                            31 ps
+FF          465 ps                            46 ps
 =========== ================================= =====================================
 
 The figures are the mean clock arrival at the port registers and their largest distance from it, as
-the whole sign-off run top-signoff-07 measured them on the routed top (commit 4ef6667). All but 9 of the
-6,850 port registers lie within 33 ps of the mean at every corner; the 9 are the scan stages at the south
-end of the column channel, which face only the scan ports. The limit of 33 ps is not met yet.
+the whole sign-off run top-signoff-09 measured them on the routed top (commit 7b66b20). At SS and TT every
+one of the 6,850 port registers lies within the limit of 33 ps of the mean; at FF all but 6 do. The 6 are scan
+stages of slice 7 at the die's south-east corner, which face only the scan ports. The limit is not met yet at
+FF.
 
 Hand-off views
 ==============
@@ -164,7 +165,7 @@ Scan
 
 The block has 40 scan chains, shifted by ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1: 8 in
 the top of 1,201 to 1,234 flops and 4 in each slice of 1,211 or 1,212 flops. A flush of every chain
-takes 1,362 shift cycles (``scripts/check_scan_sim.py`` on the final netlists of commit 4ef6667). The chain numbering
+takes 1,362 shift cycles (``scripts/check_scan_sim.py`` on the final netlists of commit 7b66b20). The chain numbering
 is given in the *Koeiachain-NHR interface*, section Top-level ports.
 
 Status and open items
@@ -172,15 +173,13 @@ Status and open items
 
 The slice (``nhr_slice``) is signed off: its whole sign-off run gives SIGNOFF PASS on the layout of run
 slice-21 with the abstract of commit 78c862d (run slice-signoff-08). The top (``koeiachain_nhr``) is not
-signed off; its last whole run is top-signoff-07 (commit 4ef6667). Each open item stands in
+signed off; its last whole run is top-signoff-09 (commit 7b66b20). Each open item stands in
 ``signoff/pending`` with its figure and cause:
 
-* setup at SS, -29 ps on 150 ingress endpoints (TT and FF pass), and hold, -52 ps at SS and
-  -37 ps at FF, worst on scan paths (slice scan outputs into the top's scan stages, ``scan_in`` ports into
-  the result registers' scan inputs);
-* the skew of 9 port registers around the reference edge (45, 51 and 60 ps against 33 ps), the scan
-  stages at the south end of the column channel;
-* slew over 0.32 ns at 30 pins at SS, at the far end of long north-south wires between repeaters;
+* setup at SS, -5.4 ps on 56 ingress endpoints (TT and FF pass), and hold on input paths, -16.2 ps at SS,
+  -10.1 ps at TT and -23.1 ps at FF (ingress inputs into the queues, ``scan_in`` ports into the result
+  registers' scan inputs);
+* the skew of 6 port registers at FF (46 ps against 33 ps), scan stages of slice 7; SS and TT pass;
 * the die area of 243,982 um2 against the goal of 208,700 um2, with the slice at 28.7% utilization
   against 66%;
 * no instance halos around the slice's SRAM macros in the delivered DEF (placement regions keep cells
