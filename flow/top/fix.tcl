@@ -90,6 +90,106 @@ proc near_rows {at} {
   list $x $y
 }
 
+# clock leaves that run back: a leaf buffer beside its tap whose tree's root buffer stands over 100 um away
+# gets its clock from the tap's net, with delay cells in front of it for the delay that it skips at SS
+# The tree builder put the root of the tap in the south-east corner of the east strip 172 um north of the tap
+# and of three of its leaves, and the scan stages on those leaves came 46 ps after the mean of the ports'
+# registers at FF, on a wire that does not shrink at FF as cells do (run top-signoff-09). A delay cell is
+# counted at 27 ps, the median of the balance stage's at SS (run top-27); the root's other loads, which come
+# earlier once the leaves leave its net, get delay cells back for what they gain, from a quarter of a cell up.
+proc box_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+}
+proc apart {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+proc late_arrival {inst pin} {
+  get_property [get_pins [string map {\\ {}} [$inst getName]]/$pin] arrival_max_rise
+}
+proc sta_pin {iterm} {
+  get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+set step_slow 27.0
+signoff_parasitics fix_clock
+read_sdc $::env(TOP_SDC)
+set moves {}
+foreach tap [$block getInsts] {
+  if {![string match clock_tap_* [$tap getName]]} {
+    continue
+  }
+  foreach root_pin [[[$tap findITerm Y] getNet] getITerms] {
+    set root [$root_pin getInst]
+    if {![$root_pin isInputSignal] || ![string match clkbuf_* [$root getName]]} {
+      continue
+    }
+    set leaves {}
+    set others {}
+    foreach leaf_pin [[[$root findITerm Y] getNet] getITerms] {
+      if {![$leaf_pin isInputSignal]} {
+        continue
+      }
+      set leaf [$leaf_pin getInst]
+      set from_root [apart [box_centre $root] [box_centre $leaf]]
+      if {$from_root > 100.0 && [apart [box_centre $tap] [box_centre $leaf]] < $from_root / 4.0} {
+        lappend leaves $leaf_pin
+      } else {
+        lappend others $leaf_pin
+      }
+    }
+    if {[llength $leaves] > 0} {
+      set skipped [expr {[late_arrival [[lindex $leaves 0] getInst] A] - [late_arrival $tap Y]}]
+      lappend moves [list $tap $root $leaves $others [expr {int(round($skipped / $step_slow))}] \
+        [lmap pin $others {get_property [sta_pin $pin] arrival_max_rise}]]
+    }
+  }
+}
+if {[llength $moves] > 0} {
+  edits_open
+  foreach move $moves {
+    lassign $move tap root leaves others cells
+    set pins {}
+    foreach leaf_pin $leaves {
+      $leaf_pin disconnect
+      $leaf_pin connect [[$tap findITerm Y] getNet]
+      lappend pins [sta_pin $leaf_pin]
+    }
+    set at [box_centre [[lindex $leaves 0] getInst]]
+    for {set i 0} {$i < $cells} {incr i} {
+      insert_buffer -buffer_cell $delay_cell -load_pins $pins -location $at -buffer_name clock_delay -net_name clock_delay
+    }
+    puts "clock leaves: [llength $leaves] of [$root getName] to [$tap getName], $cells delay cells in front"
+  }
+  edits_route "-droute_end_iter $::env(ROUTE_ITERATIONS)" $extraction
+  global_route -end_incremental
+  signoff_parasitics fix_leaves
+  read_sdc $::env(TOP_SDC)
+  set again 0
+  edits_open
+  foreach move $moves {
+    lassign $move tap root leaves others cells before
+    if {[llength $others] == 0} {
+      continue
+    }
+    set earlier [expr {[lindex $before 0] - [get_property [sta_pin [lindex $others 0]] arrival_max_rise]}]
+    set back [expr {max(0, int(ceil($earlier / $step_slow - 0.25)))}]
+    puts [format "clock leaves: the other loads of %s came %.1f ps earlier" [$root getName] $earlier]
+    if {$back > 0} {
+      set at [box_centre $root]
+      set pins [lmap pin $others {sta_pin $pin}]
+      for {set i 0} {$i < $back} {incr i} {
+        insert_buffer -buffer_cell $delay_cell -load_pins $pins -location $at -buffer_name clock_delay -net_name clock_delay
+      }
+      incr again
+      puts "clock leaves: $back delay cells in front of them"
+    }
+  }
+  if {$again > 0} {
+    edits_route "-droute_end_iter $::env(ROUTE_ITERATIONS)" $extraction
+  }
+  global_route -end_incremental
+}
+
 set figures [timing "before the fix stage" fix_0]
 set count_hold 0
 set count_slew 0
