@@ -90,3 +90,5 @@ top-signoff-08,2026-12-25,koeiachain_nhr,sign-off (whole run; layout of top-26),
 top-27-skew-stage,2026-12-25,koeiachain_nhr,fix (skew stage; ECO on setup alone; fix stage on sign-off's parasitics),-9.9,-845,-26.0,,0,,7b66b20
 top-28-scan-taps-with-skew-stage,2026-12-25,koeiachain_nhr,ECO (scan stages on taps of their own with the skew stage; not kept),-116.6,,-34.3,,,,uncommitted
 top-signoff-09,2026-12-25,koeiachain_nhr,sign-off (whole run),-5.4,,-23.2,,0,8352,7b66b20
+top-29-clock-leaves,2026-12-25,koeiachain_nhr,fix (clock leaves moved to their tap; hold rounds as in top-27),-10.1,-843,-26.0,,0,,4cc5226
+top-signoff-10,2026-12-25,koeiachain_nhr,sign-off (whole run),-3.8,,-23.3,,0,8352,4cc5226

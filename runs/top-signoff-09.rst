@@ -21,19 +21,19 @@ pending row, which had nothing left under it and was removed; ``record`` failed 
   PASS  drop/VDD 1.49 % at u_slice3, drop/VSS 1.50 % at rebuffer11274 (at most 1.8)
   PASS  drc, routing, lvs, equiv, gatesim, power (735.7 mW at TT), mutants, levels, sdc, constrained
 
-==========================================  ====================  ====================  ====================
-figure                                      top-signoff-07        top-signoff-08        top-signoff-09
-==========================================  ====================  ====================  ====================
-commit                                      4ef6667               (run top-26)          7b66b20
-setup WNS at SS                             -29.1 ps (150)        -29.0 ps (222)        -5.4 ps (56)
-hold WNS at SS / TT / FF                    -52.0 / -36.4 / -37.0 -24.4 / -14.7 / -25.2 -16.2 / -10.1 / -23.1
-hold endpoints missed at SS / TT / FF       31 / 67 / 296         17 / 38 / 48          23 / 13 / 18
-port register skew SS / TT / FF             44.7 / 51.0 / 60.3 ps 44.5 / 52.7 / 61.8 ps 27.2 / 31.2 / 45.7 ps
-slew misses (SS)                            30                    1                     0
-cell area                                   8,382 um2             8,424 um2             8,352 um2
-power at TT (sign-off's workload)           735.6 mW              735.8 mW              735.7 mW
-IR drop VDD / VSS                           1.49 / 1.48%          1.49 / 1.48%          1.49 / 1.50%
-==========================================  ====================  ====================  ====================
+=====================================  =====================  =====================  =====================
+figure                                 top-signoff-07         top-signoff-08         top-signoff-09
+=====================================  =====================  =====================  =====================
+commit                                 4ef6667                (run top-26)           7b66b20
+setup WNS at SS                        -29.1 ps (150)         -29.0 ps (222)         -5.4 ps (56)
+hold WNS at SS / TT / FF (ps)          -52.0 / -36.4 / -37.0  -24.4 / -14.7 / -25.2  -16.2 / -10.1 / -23.1
+hold endpoints missed at SS / TT / FF  31 / 67 / 296          17 / 38 / 48           23 / 13 / 18
+port register skew SS / TT / FF (ps)   44.7 / 51.0 / 60.3     44.5 / 52.7 / 61.8     27.2 / 31.2 / 45.7
+slew misses (SS)                       30                     1                      0
+cell area                              8,382 um2              8,424 um2              8,352 um2
+power at TT (sign-off's workload)      735.6 mW               735.8 mW               735.7 mW
+IR drop VDD / VSS                      1.49 / 1.48%           1.49 / 1.48%           1.49 / 1.50%
+=====================================  =====================  =====================  =====================
 
 The setup misses left are ingress inputs into the queue registers; the hold misses are inputs whose setup
 slack takes no delay cell (run top-27). The six port registers over the skew limit at FF are the scan stages of
