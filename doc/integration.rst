@@ -53,15 +53,13 @@ Corner      Insertion delay, ``clk`` pin to   Skew of the port registers
             reference edge
 =========== ================================= =====================================
 SS          799 ps                            27 ps from the mean at the most
-TT          589 ps                            31 ps
-FF          465 ps                            46 ps
+TT          589 ps                            24 ps
+FF          465 ps                            26 ps
 =========== ================================= =====================================
 
 The figures are the mean clock arrival at the port registers and their largest distance from it, as
-the whole sign-off run top-signoff-09 measured them on the routed top (commit 7b66b20). At SS and TT every
-one of the 6,850 port registers lies within the limit of 33 ps of the mean; at FF all but 6 do. The 6 are scan
-stages of slice 7 at the die's south-east corner, which face only the scan ports. The limit is not met yet at
-FF.
+the whole sign-off run top-signoff-10 measured them on the routed top (commit 4cc5226). Every one of the
+6,850 port registers lies within the limit of 33 ps of the mean at every corner.
 
 Hand-off views
 ==============
@@ -165,7 +163,7 @@ Scan
 
 The block has 40 scan chains, shifted by ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1: 8 in
 the top of 1,201 to 1,234 flops and 4 in each slice of 1,211 or 1,212 flops. A flush of every chain
-takes 1,362 shift cycles (``scripts/check_scan_sim.py`` on the final netlists of commit 7b66b20). The chain numbering
+takes 1,362 shift cycles (``scripts/check_scan_sim.py`` on the final netlists of commit 4cc5226). The chain numbering
 is given in the *Koeiachain-NHR interface*, section Top-level ports.
 
 Status and open items
@@ -173,13 +171,12 @@ Status and open items
 
 The slice (``nhr_slice``) is signed off: its whole sign-off run gives SIGNOFF PASS on the layout of run
 slice-21 with the abstract of commit 78c862d (run slice-signoff-08). The top (``koeiachain_nhr``) is not
-signed off; its last whole run is top-signoff-09 (commit 7b66b20). Each open item stands in
+signed off; its last whole run is top-signoff-10 (commit 4cc5226). Each open item stands in
 ``signoff/pending`` with its figure and cause:
 
-* setup at SS, -5.4 ps on 56 ingress endpoints (TT and FF pass), and hold on input paths, -16.2 ps at SS,
-  -10.1 ps at TT and -23.1 ps at FF (ingress inputs into the queues, ``scan_in`` ports into the result
+* setup at SS, -3.8 ps on 21 ingress endpoints (TT and FF pass), and hold on input paths, -13.8 ps at SS,
+  -9.7 ps at TT and -23.3 ps at FF (ingress inputs into the queues, ``scan_in`` ports into the result
   registers' scan inputs);
-* the skew of 6 port registers at FF (46 ps against 33 ps), scan stages of slice 7; SS and TT pass;
 * the die area of 243,982 um2 against the goal of 208,700 um2, with the slice at 28.7% utilization
   against 66%;
 * no instance halos around the slice's SRAM macros in the delivered DEF (placement regions keep cells

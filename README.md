@@ -14,12 +14,11 @@ tables in 13 SRAM macros, resolves one lookup per cycle in a fixed 9-cycle pipel
 merged to GDS at full size (8 slices of 13 macros). The slice's whole sign-off run (slice-signoff-08, the
 layout of run slice-21 with the abstract of commit 78c862d) gives SIGNOFF PASS: setup +2.9 ps at SS, hold
 +3.3 ps at FF, IR drop 0.47%, and so does its release run (`signoff run --release`, same layout). The top's
-whole run (top-signoff-09, commit 7b66b20) passes 25 checks, among them LVS, DRC, equivalence, gate
-simulation, IR drop (1.49% and 1.50%), power, mutants and the check of the signed-off partition, and now the
-slew limit (no pin over) and the port-register skew at SS and TT (27.2 and 31.2 ps against 33.3 ps). It misses
-setup at SS (-5.4 ps on 56 ingress endpoints), hold on input paths (-16.2 ps at SS, -10.1 ps at TT, -23.1 ps at
-FF, 23, 13 and 18 endpoints), the port-register skew at FF (45.7 ps, 6 scan stages) and its die-area goal.
-Every miss stands in `signoff/pending` with its figure and cause. Release 1.0 is not made: the top is not
+whole run (top-signoff-10, commit 4cc5226) passes 27 checks, among them LVS, DRC, equivalence, gate
+simulation, IR drop (1.49% and 1.50%), power, mutants, the check of the signed-off partition, the slew limit
+(no pin over) and the port-register skew at every corner (27.2, 24.2 and 26.2 ps against 33.3 ps). It misses
+setup at SS by 3.8 ps (21 ingress endpoints), hold on input paths (-13.8 ps at SS, -9.7 ps at TT, -23.3 ps at
+FF, 14, 13 and 19 endpoints) and its die-area goal. Every miss stands in `signoff/pending` with its figure and cause. Release 1.0 is not made: the top is not
 signed off. The RTL is frozen at commit fcca7f3 (specification, RTL freeze).
 
 ## Targets and measured results
@@ -31,11 +30,11 @@ signed off. The RTL is frozen at commit fcca7f3 (specification, RTL freeze).
 | placed setup WNS at SS, slice | no worse than -33 ps | +47.6 ps | runs/slice-21 (26f8fb7) |
 | placed setup WNS at SS, top | no worse than -33 ps | -36.2 ps, missed by 3 ps (the flow's placed timing, ideal clocks; total -0.18 ns) | runs/top-24 (placement of commit 89d92eb, unchanged in 4ef6667) |
 | routed setup / hold at SS and FF, slice | no negative slack | +2.9 ps / +3.3 ps (sign-off) | runs/slice-signoff-08 (layout of slice-21, abstract of 78c862d) |
-| routed setup / hold, top | no negative slack | -5.4 ps at SS (TT and FF pass) / -16.2 ps at SS, -10.1 ps at TT, -23.1 ps at FF (sign-off) | runs/top-signoff-09 (7b66b20) |
+| routed setup / hold, top | no negative slack | -3.8 ps at SS (TT and FF pass) / -13.8 ps at SS, -9.7 ps at TT, -23.3 ps at FF (sign-off) | runs/top-signoff-10 (4cc5226) |
 | router violations, DRC and LVS, slice | none | 0 markers; drc and lvs pass | runs/slice-signoff-08 |
-| router violations, DRC and LVS, top | none | 0 router violations; drc and lvs pass | runs/top-signoff-09 (7b66b20) |
+| router violations, DRC and LVS, top | none | 0 router violations; drc and lvs pass | runs/top-signoff-10 (4cc5226) |
 | whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (28 checks), and PASS with `--release` | runs/slice-signoff-08 |
-| whole sign-off, top | SIGNOFF PASS | FAIL: 25 checks pass, levels, drc, lvs among them; electrical failed only on its stale pending row (removed); record failed on the new figures (recorded); slack, clocks and goals open under pending rows | runs/top-signoff-09 (7b66b20) |
+| whole sign-off, top | SIGNOFF PASS | FAIL: 27 checks pass, levels, drc, lvs, electrical and record among them; clocks failed only on its stale pending row (removed); slack and goals open under pending rows | runs/top-signoff-10 (4cc5226) |
 | partition utilization at RTL freeze | 66% | 28.7% (missed after three attempts, see doc/design_review.rst row L2) | runs slice-03, slice-10, slice-17 |
 | top die area (goal) | at most 208,700 um2 | 243,982 um2 (outlines below 153.1 x 169.6 um did not route in detail) | runs/slice-18 |
 | SLVT share | at most 25% of cells | slice 8.3%, top 0.8% | scripts/check_vt.py on the routed slice and placed top (4ef6667) |
@@ -43,12 +42,12 @@ signed off. The RTL is frozen at commit fcca7f3 (specification, RTL freeze).
 | SRAM enabled only in a cycle that reads or writes it | always | 0 violations and 0 missed enables in every cycle of 5 bench runs; at 25% load 26,242 enabled macro-cycles in 1,792 traffic cycles of 8 slices | `make ce-check` (tests/ce_monitor_tb.sv) |
 | idle standard-cell power | at most 15% of full load | 3.4% (9.4 mW of 274.9 mW; 681.9 mW at full load with the SRAMs by the specification's figures) | scripts/power_workloads.py --jobs 3 at TT on the final layouts of commit 4ef6667, both levels extracted (runs/top-signoff-07) |
 | 25% load standard-cell power | at most 40% of full load | 30.5% (83.7 mW) | as above |
-| static IR drop at full load (sign-off's split) | top 1.8%, slice 0.6% | top 1.49% (VDD), 1.50% (VSS); slice 0.47% (VDD), 0.44% (VSS) | runs/top-signoff-09, runs/slice-signoff-08 |
+| static IR drop at full load (sign-off's split) | top 1.8%, slice 0.6% | top 1.49% (VDD), 1.50% (VSS); slice 0.47% (VDD), 0.44% (VSS) | runs/top-signoff-10, runs/slice-signoff-08 |
 | static IR drop at 1.25 x full load, both levels summed | at most 3% per rail | VDD 2.44% (top 1.86% + slice 0.58%), VSS 2.40% (1.86% + 0.54%), scaled from sign-off's node voltages | scripts/ir_map.py --signoff-top/--signoff-slice on runs top-signoff-07 and slice-signoff-08; maps in doc/images/ir_*.png |
-| no control output unknown after reset (four-state) | none | none, on the final layout netlists of both levels (top: 280 of 280 lookups returned; slice: 32 of 32) | scripts/four_state_sim.py on the layouts of commit 7b66b20 (runs/top-signoff-09) |
-| scan shift of every chain | all chains flush | top: 40 chains through the slices' netlists, 1,362 shift cycles, 0 wrong bits; slice: 4 chains, 1,340 cycles, 0 wrong | scripts/check_scan_sim.py on the final layout netlists of commit 7b66b20 (runs/top-signoff-09) |
+| no control output unknown after reset (four-state) | none | none, on the final layout netlists of both levels (top: 280 of 280 lookups returned; slice: 32 of 32) | scripts/four_state_sim.py on the layouts of commit 4cc5226 (runs/top-signoff-10) |
+| scan shift of every chain | all chains flush | top: 40 chains through the slices' netlists, 1,362 shift cycles, 0 wrong bits; slice: 4 chains, 1,340 cycles, 0 wrong | scripts/check_scan_sim.py on the final layout netlists of commit 4cc5226 (top, runs/top-signoff-10) and 7b66b20 (slice, unchanged) |
 | reset rules (minimum length, first cycle, write slots, random start) | every item | all runs pass | sign-off bench test=reset and test=start, scripts/four_state_sim.py --rtl |
-| flat timing across the hierarchy | no negative slack | -11.8 ps setup and -11.7 ps hold at SS, -17.4 ps hold at FF (the layout tool's extraction of the final top; sign-off -5.4 ps setup) | scripts/flat_timing.py with the final top's extraction (7b66b20, runs/top-signoff-09) |
+| flat timing across the hierarchy | no negative slack | -11.8 ps setup and -11.5 ps hold at SS, -17.8 ps hold at FF (the layout tool's extraction of the final top; sign-off -3.8 ps setup) | scripts/flat_timing.py with the final top's extraction (4cc5226, runs/top-signoff-10) |
 
 ## What is closed and what is open
 
@@ -58,22 +57,22 @@ four-state simulator; mutants 30 of 30 and 18 of 20 control mutants at the top, 
 equivalence of both levels' netlists with the RTL, the slice placed within the placed-timing target, the
 slice as a whole (SIGNOFF PASS), the hand-off views of both levels (`make views`: GDS, LEF, Liberty at SS,
 TT and FF, netlist, SPEF and the SDC of each mode), and at the top its IR drop, its DRC at the slices'
-edges (the slice abstract now shows the slice's own wires in its edge bands) and the balance of its scan
-chains. The six slice mutants that the sign-off bench misses are listed in runs/slice-signoff-07; the
+edges (the slice abstract now shows the slice's own wires in its edge bands), the balance of its scan
+chains, its slew limit and its port-register skew at every corner (run top-signoff-10). The six slice mutants that the sign-off bench misses are listed in runs/slice-signoff-07; the
 project's own monitors (`make ce-check`, `make gate-check`) catch five of them, and mutant 103 is caught by
 nothing (runs/slice-bench-mutants.rst).
 
 Open: the top's placed timing, 3 ps outside its target of -33 ps (-36.2 ps, run top-24). Open and listed in
-`signoff/pending`: the top's setup at SS (-5.4 ps on ingress inputs) and hold on input paths (-16.2 ps at
-SS, -10.1 ps at TT, -23.1 ps at FF), where each input must fit a window of the period less its budgets and the
+`signoff/pending`: the top's setup at SS (-3.8 ps on ingress inputs) and hold on input paths (-13.8 ps at
+SS, -9.7 ps at TT, -23.3 ps at FF), where each input must fit a window of the period less its budgets and the
 spread that the 5% derates give to some 800 ps of clock insertion, with no common-path credit at a port; the
-skew of six scan stages at FF (45.7 ps), whose leaf runs 170 um to its tree's root buffer and back; the 66%
-partition utilization and with it the top's die goal; and keep-outs around the slice's SRAM macros (hard
+66% partition utilization and with it the top's die goal; and keep-outs around the slice's SRAM macros (hard
 halos pass the floorplan check but stop the slice's detailed route). The top's timing moved from -221 ps to
 -29 ps with clock trunks split at the mux and balanced in a stage of their own (runs top-23 and top-24), and
-to -5.4 ps with three stages after routing (run top-27): a skew stage that moves the ports' registers toward
+to -3.8 ps with three stages after routing (runs top-27 and top-29): a skew stage that moves the ports' registers toward
 their mean at SS and FF on extracted wires, the ECO stage on setup alone, and a fix stage that mends hold at
-three corners and slew with a few cells at named pins. The skew and fix stages take their decisions on OpenROAD's
+three corners and slew with a few cells at named pins, after moving clock leaves that ran back to a far root
+buffer onto their tap. The skew and fix stages take their decisions on OpenROAD's
 extraction of the layout, which matches sign-off's timing, where the layout tool's own extraction had read
 the top's late clock pins up to 31 ps early (run top-25).
 
