@@ -108,9 +108,9 @@ macro-enable and root clock-gate monitors, the layout flow of both levels throug
 `signoff run --early` on each placed layout, the project's own checks (database, stage slack and router
 violations, floorplan and scan, the slice abstract's edge bands, SLVT share, clock gating, and the bad
 cases in `tests/run_cases.sh`), and the equivalence of the last netlist of each level with the RTL. A miss
-fails it unless `signoff/pending` lists it. From a clean clone, CI passed at commit c6ed265 in 23
-minutes (1,368 s) on this machine; the commits after it change records and documents only. Earlier,
-it took 24 to 25 minutes (commits 4656c6f and 5234bf3).
+fails it unless `signoff/pending` lists it. From a clean clone, CI passed at commit e0bfdb8 in 23
+minutes (1,371 s) on this machine; the commits after it change records and documents only. Earlier,
+it took 23 to 25 minutes (commits 225e95f, c6ed265, 4656c6f and 5234bf3).
 
 Other targets: `make final-nhr_slice views-nhr_slice` builds the slice to GDS, through its routed repair (`make eco-nhr_slice`), with its hand-off views
 (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/nhr_slice/`; `make route-koeiachain_nhr`
