@@ -10,7 +10,8 @@ synth_run = $(SYNTH) tools/synth.tcl > $(1) 2>&1
 # layout: one OpenROAD script a stage
 # $(call pnr_run,SCRIPT,LOG,THREADS)
 PNR_HOOKS_FILE := tools/pnr_hooks.tcl
-pnr_run = PNR_HOOKS=$(CURDIR)/$(PNR_HOOKS_FILE) $(PNR) -exit -no_init -no_splash -threads $(3) $(1) > $(2) 2>&1
+PNR_TIMING_HOOKS_FILE := tools/timing_hooks.tcl
+pnr_run = PNR_HOOKS=$(CURDIR)/$(PNR_HOOKS_FILE) PNR_TIMING_HOOKS=$(CURDIR)/$(PNR_TIMING_HOOKS_FILE) $(PNR) -exit -no_init -no_splash -threads $(3) $(1) > $(2) 2>&1
 
 # simulation in four states, on a pinned number of threads
 # $(call sim_run,FILE_LIST,TOP,SEED,LOG)
