@@ -46,6 +46,18 @@ set_input_delay {*}$outside -max 300 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 330 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# Setup from the scan inputs into the scan flops' SI pins is false in this mode: scan_en is held at 0 above, so
+# every scan flop takes its D pin and a scan input reaches no register's state through SI. Shift mode times these
+# paths against scan_clk with the shift budgets, and their hold stays checked here as at every clocked port.
+# scripts/check_scan_deselect.py proves on the layout that SE is at 0 in this mode at every SI pin that a scan
+# input reaches. The scan flops exist only after the layout's scan swap, hence the first condition. The layout's
+# stages up to the ECO set ::scan_setup_timed and time these paths as well, a stricter reading: the placement and
+# the clock tree then do not move with the exception (dropped from placement on, it left the routed top at
+# -108.6 ps where it had been -43.9 ps, run top-31), and the fix stage, which pads hold, and sign-off drop it.
+set scan_si_pins [get_pins -quiet */SI]
+if {[llength $scan_si_pins] > 0 && ![info exists ::scan_setup_timed]} {
+  set_false_path -setup -from [get_ports {scan_in[*]}] -to $scan_si_pins
+}
 
 # asynchronous reset
 # rst_n is asynchronous and enters only the two-flop synchronizer, so it gets no input delay. The bound keeps

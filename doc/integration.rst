@@ -90,7 +90,8 @@ written in a session of its own, because with several corners loaded the fast vi
 clock-to-output and hides hold misses at the level above. The views are timed with the
 functional constraints less ``set_driving_cell``, because a timing model counts the driving cell
 of the clock port into every arc. The top-level views take each slice as its Liberty view of the
-same corner. The constraints that they were written from are kept as ``views/LEVEL.sdc``, with the
+same corner, and the top's wires as OpenROAD's extractor reads them, which is what sign-off runs; the
+top's SPEF view and ``final/koeiachain_nhr.spef`` are that extraction. The constraints that they were written from are kept as ``views/LEVEL.sdc``, with the
 reference pins of the port budgets written out.
 
 The kit has one set of extraction rules, so one SPEF serves all three corners. The SDC views are

@@ -456,7 +456,12 @@ has 4 chains and the top has 8, 40 in all, each about 1,600 flops long (first es
 are stitched by location after global placement.
 
 The scan ports are timed as functional ports in ``func`` mode, with the same budgets as ``ing_*``
-and ``res_*``. The slices of the middle rows stand about 280 um from the north and south edges, and a
+and ``res_*``, except setup from ``scan_in`` into the SI pins of the top's chain heads: ``scan_en`` is 0
+in that mode, so those flops take their D pins and a scan input reaches no register's state through SI.
+That setup is a false path in ``func`` mode; ``shift`` mode times the same paths against ``scan_clk``
+with the shift budgets, and their hold stays checked in both modes. ``scripts/check_scan_deselect.py``
+proves on the layout that SE is held at 0 in ``func`` mode at every SI pin that a scan input reaches.
+The slices of the middle rows stand about 280 um from the north and south edges, and a
 port path to their scan pins cannot meet that budget. Each slice chain is therefore registered at
 the top, at both ends, by the module ``nhr_scan_pipe`` (one per slice, placed by that slice's pins).
 These 64 stages are plain flops clocked by the core clock, so each slice chain is two flops longer

@@ -37,6 +37,7 @@ ci-checks: ci-flow
 	$(GATE) vt -- python3 scripts/check_vt.py $(TOP_PLACED_DEF)
 	$(GATE) gating -- python3 scripts/check_gating.py $(SLICE_NETLIST)
 	$(GATE) gating -- python3 scripts/check_gating.py $(TOP_NETLIST)
+	$(GATE) deselect -- python3 scripts/check_scan_deselect.py $(TOP_PLACED_DEF) $(TOP_FUNC_SDC) --lef $(SLICE_ABSTRACT) --lib $(TOP_SLICE_LIB)
 	bash tests/run_cases.sh
 
 ci-equiv: ci-flow
@@ -81,3 +82,4 @@ signoff: final-$(SLICE) views-$(SLICE) final-$(TOP)
 	python3 scripts/ir_map.py
 	python3 scripts/four_state_sim.py
 	python3 scripts/flat_timing.py --top-spef $(TOP_FINAL).spef
+	python3 scripts/check_scan_deselect.py $(TOP_FINAL).def $(TOP_FUNC_SDC) --lef $(SLICE_ABSTRACT) --lib $(TOP_SLICE_LIB)

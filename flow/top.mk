@@ -72,9 +72,9 @@ $(eval $(call top_stage,eco,$(TOP_BUILD)/9_skew.odb $(TOP_SLICE_LIB_FAST) $(PNR_
 $(eval $(call top_stage,skew,$(TOP_BUILD)/9_route.odb $(TOP_SLICE_LIB_FAST) flow/top/skew_fast.tcl flow/top/clock_arrivals.tcl flow/top/parasitics.tcl flow/top/extract.tcl $(PNR_HOOKS_FILE),SKEW_LIMIT=$(TOP_SKEW_LIMIT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) LIBS_FF="$(LIBS_FF)"))
 TOP_FIX_SETTINGS = FIX_INPUT=10_eco.odb FIX_HOLD_TARGET=$(TOP_FIX_HOLD_TARGET) FIX_ROUNDS=$(TOP_FIX_ROUNDS) \
   ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) SLICE_LIB_TYPICAL=$(TOP_SLICE_LIB_TYPICAL) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
-  LIBS_SS="$(LIBS_SS)" LIBS_TT="$(LIBS_TT)" LIBS_FF="$(LIBS_FF)"
-$(eval $(call top_stage,fix,$(TOP_BUILD)/10_eco.odb $(TOP_SLICE_LIB_TYPICAL) $(TOP_SLICE_LIB_FAST) flow/top/parasitics.tcl flow/top/extract.tcl $(PNR_HOOKS_FILE),$(TOP_FIX_SETTINGS)))
-$(eval $(call top_stage,final,$(TOP_BUILD)/10_fix.odb $(PNR_HOOKS_FILE)))
+  LIBS_SS="$(LIBS_SS)" LIBS_TT="$(LIBS_TT)" LIBS_FF="$(LIBS_FF)" SHIFT_SDC=$(TOP_SHIFT_SDC)
+$(eval $(call top_stage,fix,$(TOP_BUILD)/10_eco.odb $(TOP_SLICE_LIB_TYPICAL) $(TOP_SLICE_LIB_FAST) flow/top/parasitics.tcl flow/top/extract.tcl flow/top/exact_timing.tcl flow/top/corner_timing.tcl $(TOP_SHIFT_SDC) $(PNR_HOOKS_FILE) $(PNR_TIMING_HOOKS_FILE),$(TOP_FIX_SETTINGS)))
+$(eval $(call top_stage,final,$(TOP_BUILD)/10_fix.odb flow/top/parasitics.tcl flow/top/extract.tcl $(PNR_HOOKS_FILE)))
 
 # $(call top_run,NAME,EXTRA_ENV)
 define top_run
@@ -143,7 +143,7 @@ $(TOP_BUILD)/9_skew.odb: $(TOP_BUILD)/skew.stamp
 # last repairs aimed at named pins: delay cells before hold misses, repeaters on wires over the slew limit
 $(TOP_BUILD)/10_fix.odb: $(TOP_BUILD)/fix.stamp
 	$(call top_run,fix,$(TOP_FIX_SETTINGS))
-	@grep -h '^after\|^round\|^hold round\|^slew\|^fix stage' $(TOP_BUILD)/logs/fix.log
+	@grep -h '^before\|^after\|^round\|^hold round\|^slew\|^trim\|^fix stage' $(TOP_BUILD)/logs/fix.log
 
 # final layout: fill, checks, netlist
 TOP_FINAL := $(TOP_BUILD)/final/$(TOP)
@@ -173,7 +173,8 @@ TOP_VIEWS := $(TOP_BUILD)/views
 TOP_VIEW_SDC := $(TOP_VIEWS)/$(TOP).view.sdc
 TOP_VIEW_LIBS := $(foreach corner,SS TT FF,$(TOP_VIEWS)/$(TOP)_$(corner).lib)
 TOP_MODE_SDCS := $(foreach mode,func shift,$(TOP_VIEWS)/$(TOP).$(mode).sdc)
-TOP_VIEWS_INPUTS = $(TOP_FINAL).odb $(TOP_VIEW_SDC) flow/top/views.tcl $(TOP_SLICE_LEF) $(SLICE_VIEWS)
+TOP_VIEWS_INPUTS = $(TOP_FINAL).odb $(TOP_VIEW_SDC) flow/top/views.tcl flow/top/parasitics.tcl flow/top/extract.tcl \
+  $(PNR_TIMING_HOOKS_FILE) $(TOP_SLICE_LEF) $(SLICE_VIEWS)
 
 $(TOP_VIEW_SDC): $(TOP_FUNC_SDC)
 	@mkdir -p $(dir $@)

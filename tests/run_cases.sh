@@ -50,6 +50,12 @@ expect_failure "chain.1 chain.2" scripts/check_scan_sim.py --work build/cases/sc
 expect_failure "nhr_slice.sdc_unmatched nhr_slice.unconstrained_endpoints" \
   scripts/check_database.py nhr_slice build/nhr_slice/place.def $cases/slice_bad_constraints.sdc
 
+# the functional mode's false setup paths from the scan inputs, proven on the placed top that the flow leaves:
+# constraints that hold scan_en at 1 leave every SI pin selected
+expect_failure "deselect" scripts/check_scan_deselect.py build/koeiachain_nhr/6_placed.def $cases/top_scan_enabled.sdc \
+  --lef build/nhr_slice/views/nhr_slice.lef --lib build/nhr_slice/views/nhr_slice_SS.lib
+expect_failure "read" scripts/check_scan_deselect.py $cases/absent.def $cases/top_scan_enabled.sdc
+
 # power, IR drop and flat timing, judged again from figures files, and the four-state simulation
 expect_failure "load25_rate idle_share.chip load25_share.chip activity.idle.u_slice0" \
   scripts/power_workloads.py --judge $cases/power_bad_figures.json

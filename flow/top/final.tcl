@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] libs.tcl]
+# the final reports read the functional constraints as sign-off does
+unset ::scan_setup_timed
 
 read_db $::env(OUT_DIR)/10_fix.odb
 set ::clock_tree_built 1
@@ -19,7 +21,11 @@ check_antennas -report_file $reports/final_antennas.rpt
 detailed_route -check_only -output_drc $reports/final_drc.rpt
 wiring_check
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# the final wires as sign-off extracts them (OpenROAD's extractor on the DEF), which the SPEF below hands on to
+# flat timing and the power runs; the layout tool's own extraction read the register trunks with about 5% less
+# capacitance (run top-25)
+source [file join [file dirname [info script]] parasitics.tcl]
+signoff_parasitics final_extract
 read_sdc $::env(TOP_SDC)
 report_worst_slack -max
 report_worst_slack -min
@@ -31,4 +37,4 @@ report_design_area
 write_db $final/koeiachain_nhr.odb
 write_def $final/koeiachain_nhr.def
 write_verilog $final/koeiachain_nhr.v
-write_spef $final/koeiachain_nhr.spef
+file copy -force $::env(OUT_DIR)/final_extract.spef $final/koeiachain_nhr.spef

@@ -6,6 +6,7 @@
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 source $::env(PNR_HOOKS)
+source $::env(PNR_TIMING_HOOKS)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -31,7 +32,9 @@ read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
 set_routing_layers -signal M2-M7 -clock M4-M7
+timing_like_signoff
 source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] exact_timing.tcl]
 
 set extraction "-ext_model_file $platform/rcx_patterns.rules"
 set block [ord::get_db_block]
@@ -44,14 +47,15 @@ set delay_cell BUFx2_ASAP7_75t_R
 set cell_step [dict create slow 20.0 typical 14.0 fast 10.0]
 set cell_slow 24.0
 
-# each round's decisions on the parasitics as sign-off extracts them
+# each round's decisions on the parasitics as sign-off extracts them, and on its figures: each corner and mode
+# timed in a session of its own (exact_timing.tcl); the stage's own session serves for paths and pin slacks
 proc timing {label name} {
   signoff_parasitics $name
   read_sdc $::env(TOP_SDC)
-  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-  puts [format "%s: setup %.1f ps, hold %.1f ps, setup total %.1f ps" $label $setup $hold \
-    [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+  lassign [exact_timing $name] setup hold
+  puts [format "%s: setup %.1f ps, hold %.1f ps, setup total %.1f ps (%d endpoints), hold total %.1f ps (%d endpoints)" \
+    $label $setup $hold [dict get $::exact_total setup] [dict get $::exact_count setup] \
+    [dict get $::exact_total hold] [dict get $::exact_count hold]]
   list $setup $hold
 }
 
@@ -197,61 +201,102 @@ set count_slew 0
 # hold: delay cells on the path of each endpoint that misses the target, as many as the corner that misses most
 # needs; they go before the pin of the path nearest the endpoint whose setup slack takes them, so that an input
 # whose short path ends in the same gate as its long one is delayed where the long one does not pass
+# The misses and their depth come from the exact figures, the path from the stage's session at the same corner.
+# Two delay cells: the regular-threshold buffer, and the super-low-threshold one for a path whose setup slack
+# takes no regular cell, which gives less at each corner but more at FF for what it costs at SS (measured on the
+# layout of run top-32: 25.1, 17.4 and 12.8 ps early at SS, TT and FF against 16.4, 12.0 and 9.6 ps). Each
+# counts for 0.8 of that and costs 0.87 of its late delay at SS, the regular cell's ratios of run top-27.
+set cell_kinds [list [list $delay_cell $cell_step $cell_slow] \
+  [list BUFx2_ASAP7_75t_SL [dict create slow 13.0 typical 9.5 fast 7.5] 16.0]]
 proc fix_hold {round} {
-  global hold_target delay_cell cell_step cell_slow count_hold
+  global hold_target cell_kinds count_hold
   set need [dict create]
   set paths [dict create]
+  set worst [dict create]
   foreach scene {slow typical fast} {
-    foreach end [find_timing_paths -path_delay min -corner $scene -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max $hold_target] {
-      set pin [get_property $end endpoint]
-      if {[get_property $pin is_port]} {
+    if {![dict exists $::exact_ends [list hold $scene]]} {
+      continue
+    }
+    dict for {name slack} [dict get $::exact_ends [list hold $scene]] {
+      if {$slack >= $hold_target || [string first / $name] < 0} {
         continue
       }
-      set name [get_full_name $pin]
-      set cells [expr {int(ceil(($hold_target - [get_property $end slack]) / [dict get $cell_step $scene]))}]
-      if {![dict exists $need $name] || $cells > [dict get $need $name]} {
-        dict set need $name $cells
-        dict set paths $name [get_property $end points]
+      set pin [exact_pin $name]
+      if {$pin eq ""} {
+        error "fix: no pin $name in the session"
+      }
+      dict set need $name $scene [expr {$hold_target - $slack}]
+      if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+        dict set worst $name $slack
+        dict set paths $name [get_property [lindex [find_timing_paths -to $pin -path_delay min -corner $scene] 0] points]
       }
     }
   }
   set fixed 0
   set short 0
-  dict for {name cells} $need {
-    set cells [expr {min($cells, 4)}]
-    # the path's load pins from the endpoint back, and the first whose setup slack takes the cells
-    set best ""
-    set best_cells 0
+  set small 0
+  dict for {name deficits} $need {
+    # for each kind of cell, how many the endpoint needs at its worst corner
+    set options {}
+    foreach kind $cell_kinds {
+      lassign $kind cell steps cost
+      set cells 0
+      dict for {scene deficit} $deficits {
+        set cells [expr {max($cells, int(ceil($deficit / [dict get $steps $scene])))}]
+      }
+      lappend options [list $cell $cost [expr {min($cells, 4)}] [dict get $steps slow]]
+    }
+    # the path's load pins from the endpoint back: the first whose setup slack takes all the cells of the
+    # regular kind, else of the small kind; else the pin and kind that give most
+    set pins {}
     foreach point [lreverse [dict get $paths $name]] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} {
         continue
       }
-      set allowed [expr {int(floor(([get_property $pin slack_max] - 1.0) / $cell_slow))}]
-      set take [expr {min($cells, $allowed)}]
-      if {$take > $best_cells} {
-        set best $pin
-        set best_cells $take
+      # a pin with no setup path in this mode reads an infinite slack; shift mode gives it 10 ns
+      lappend pins [list $pin [expr {min([get_property $pin slack_max], 1000.0)}]]
+    }
+    set chosen {}
+    set partial {}
+    set partial_gain 0
+    foreach option $options {
+      lassign $option cell cost cells step
+      foreach item $pins {
+        lassign $item pin slack
+        set take [expr {min($cells, int(floor(($slack - 1.0) / $cost)))}]
+        if {$take >= $cells} {
+          set chosen [list $pin $cell $cells]
+          break
+        }
+        if {$take > 0 && $take * $step > $partial_gain} {
+          set partial [list $pin $cell $take]
+          set partial_gain [expr {$take * $step}]
+        }
       }
-      if {$take >= $cells} {
+      if {[llength $chosen] > 0} {
         break
       }
     }
-    if {$best_cells < $cells} {
+    if {[llength $chosen] == 0} {
       incr short
+      set chosen $partial
     }
-    if {$best_cells < 1} {
+    if {[llength $chosen] == 0} {
       continue
     }
-    set at [near_rows [pin_location $best]]
-    for {set i 0} {$i < $best_cells} {incr i} {
-      insert_buffer -buffer_cell $delay_cell -load_pins $best -location $at -buffer_name hold_fix -net_name hold_fix
+    lassign $chosen pin cell cells
+    if {$cell ne [lindex $cell_kinds 0 0]} {
+      incr small
+    }
+    set at [near_rows [pin_location $pin]]
+    for {set i 0} {$i < $cells} {incr i} {
+      insert_buffer -buffer_cell $cell -load_pins $pin -location $at -buffer_name hold_fix -net_name hold_fix
     }
     incr fixed
-    incr count_hold $best_cells
+    incr count_hold $cells
   }
-  puts "hold round $round: [dict size $need] endpoints below the target, $fixed get delay cells, $short fewer than they need for lack of setup slack"
+  puts "hold round $round: [dict size $need] endpoints below the target, $fixed get delay cells ($small of the small kind), $short fewer than they need for lack of setup slack"
   return $fixed
 }
 
@@ -306,10 +351,14 @@ proc fix_slew {} {
 }
 
 set route_args "-droute_end_iter $::env(ROUTE_ITERATIONS)"
-# a round that leaves router violations, or loses hold or more than 3 ps of setup, is taken back with its wires
-for {set round 1} {$round <= $::env(FIX_ROUNDS)} {incr round} {
+# a round that leaves router violations, loses hold, or loses more than 3 ps of setup for less hold, is taken back
+# with its wires;
+# returns 0 once a round is taken back or mends nothing
+proc hold_round {round} {
+  global figures count_hold count_slew route_args extraction
   lassign $figures setup hold
   set counts [list $count_hold $count_slew]
+  set exact_before [list $::exact_ends $::exact_worst $::exact_count $::exact_total]
   trial_open
   edits_open
   set fixed [fix_hold $round]
@@ -318,19 +367,203 @@ for {set round 1} {$round <= $::env(FIX_ROUNDS)} {incr round} {
   global_route -end_incremental
   set figures [timing "round $round" fix_$round]
   lassign $figures new_setup new_hold
-  if {$violations > 0 || $new_hold < $hold - 0.5 || $new_setup < $setup - 3.0} {
+  # more than 3 ps of setup may go only for more hold gained (run top-32: a first round took hold from -38.3 to
+  # -23.2 ps for 3.4 ps of setup, and the threshold trims won setup back)
+  if {$violations > 0 || $new_hold < $hold - 0.5 || ($new_setup < $setup - 3.0 && $new_hold - $hold < $setup - $new_setup)} {
     trial_close 0
     lassign $counts count_hold count_slew
+    lassign $exact_before ::exact_ends ::exact_worst ::exact_count ::exact_total
     set figures [list $setup $hold]
     puts "round $round undone"
-    break
+    return 0
   }
   trial_close 1
-  if {$fixed == 0} {
+  expr {$fixed > 0}
+}
+for {set round 1} {$round <= $::env(FIX_ROUNDS)} {incr round} {
+  if {![hold_round $round]} {
     break
   }
 }
-puts "fix stage: $count_hold delay cells, $count_slew repeaters"
+# threshold trims, with the rounds done: a cell on the path of an endpoint that still misses takes the next
+# threshold of the same footprint, faster on a setup miss and slower on a hold miss, which needs no new wires
+# Each endpoint within the window of the exact figures (15 ps) is tracked at its side and corner: its estimate is
+# its exact slack moved by what the session's slack moved since. A trim stands if it gains on its endpoint, no
+# tracked endpoint falls below its target or, already below it, by more than 0.25 ps (a faster cell on one input
+# of a gate moves the arcs from the other inputs by about 0.1 ps), and the other side's slack at the cell's output
+# moves by less than 12 ps, so that an endpoint beyond the window keeps 3 ps. (A fixed guard of 6 ps on hold at
+# the cell's output, the first form, refused the trims that a pair of ingress inputs into one gate needed, run
+# top-32.)
+set trim_order {R L SL}
+set trim_reach 12.0
+set trim_setup_target 0.5
+proc session_slack {pin side scene} {
+  set path [lindex [find_timing_paths -to $pin -path_delay [expr {$side eq "setup" ? "max" : "min"}] -corner $scene] 0]
+  if {$path eq ""} {
+    return 1e9
+  }
+  get_property $path slack
+}
+proc trim_target {side} {
+  expr {$side eq "setup" ? $::trim_setup_target : $::hold_target}
+}
+proc trim_delay {side} {
+  expr {$side eq "setup" ? "max" : "min"}
+}
+# the session's slack of an endpoint, and of its worst path through a pin
+proc session_through {out pin side scene} {
+  set path [lindex [find_timing_paths -through $out -to $pin -path_delay [trim_delay $side] -corner $scene] 0]
+  if {$path eq ""} {
+    return 1e9
+  }
+  get_property $path slack
+}
+# Each tracked endpoint keeps an estimate, its exact slack to begin with. A trim moves it by the lesser of what
+# the session's slack of the endpoint and of its worst path through the trimmed cell moved: the session may rank
+# another path first, where sign-off's worst one runs through the cell (the first form, which followed the
+# endpoint's slack alone, lost 1.6 ps of setup on the exact figures over 86 trims, run top-32).
+proc trim_vt {} {
+  global trim_order trim_reach
+  set estimate [dict create]
+  set by_pin [dict create]
+  dict for {key ends} $::exact_ends {
+    lassign $key side scene
+    dict for {name slack} $ends {
+      if {[string first / $name] < 0} {
+        continue
+      }
+      set pin [exact_pin $name]
+      if {$pin eq ""} {
+        error "trim: no pin $name in the session"
+      }
+      set entry [list $side $scene $name]
+      dict set estimate $entry $slack
+      dict lappend by_pin $name [list $entry $pin]
+    }
+  }
+  set trims {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set misses {}
+    dict for {entry value} $estimate {
+      if {$value < [trim_target [lindex $entry 0]]} {
+        lappend misses [list $value $entry]
+      }
+    }
+    set changed 0
+    foreach miss [lsort -real -index 0 $misses] {
+      set entry [lindex $miss 1]
+      lassign $entry side scene name
+      set pin [exact_pin $name]
+      set path [lindex [find_timing_paths -to $pin -path_delay [trim_delay $side] -corner $scene] 0]
+      foreach point [lreverse [get_property $path points]] {
+        if {[dict get $estimate $entry] >= [trim_target $side]} {
+          break
+        }
+        set out [get_property $point pin]
+        if {[get_property $out is_port] || [get_property $out direction] ne "output" || [get_property $out is_clock]} {
+          continue
+        }
+        set inst [get_cells -of_objects $out]
+        set master [get_property $inst ref_name]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} {
+          continue
+        }
+        set at [lsearch -exact $trim_order $vt]
+        if {$side eq "setup"} {
+          set choices [lrange $trim_order [expr {$at + 1}] end]
+          set guard_property slack_min
+        } else {
+          set choices [lreverse [lrange $trim_order 0 [expr {$at - 1}]]]
+          set guard_property slack_max
+        }
+        # the tracked endpoints behind the cell (the trim's own among them), with the session's slacks before
+        set behind {}
+        foreach end [get_fanout -from $out -endpoints_only] {
+          set end_name [get_full_name $end]
+          if {[dict exists $by_pin $end_name]} {
+            foreach item [dict get $by_pin $end_name] {
+              lassign $item key end_pin
+              lassign $key item_side item_scene
+              lappend behind [list $key $end_pin [session_slack $end_pin $item_side $item_scene] \
+                [session_through $out $end_pin $item_side $item_scene]]
+            }
+          }
+        }
+        set guard_before [get_property $out $guard_property]
+        foreach choice $choices {
+          replace_cell $inst $base$choice
+          set ok [expr {[get_property $out $guard_property] >= $guard_before - $trim_reach}]
+          set moved {}
+          set gain 0.0
+          foreach item $behind {
+            lassign $item key end_pin end_before through_before
+            lassign $key item_side item_scene
+            set delta [expr {min([session_slack $end_pin $item_side $item_scene] - $end_before, \
+              [session_through $out $end_pin $item_side $item_scene] - $through_before)}]
+            set before [dict get $estimate $key]
+            set after [expr {$before + $delta}]
+            if {$after < $before - 0.25 && $after < [trim_target $item_side]} {
+              set ok 0
+              break
+            }
+            if {$key eq $entry} {
+              set gain $delta
+            }
+            lappend moved $key $after
+          }
+          if {$ok && $gain > 0.2} {
+            foreach {key after} $moved {
+              dict set estimate $key $after
+            }
+            lappend trims [list [get_full_name $inst] $master $base$choice]
+            incr changed
+            break
+          }
+          replace_cell $inst $master
+        }
+      }
+    }
+    puts "trim pass $pass: [llength $misses] tracked misses, $changed cells changed threshold"
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $trims
+}
+# the trims change no wire: the exact figures are taken again on the same wires; trims that lose on them as a
+# whole are taken back
+proc trim_pass {label} {
+  global figures
+  lassign $figures setup hold
+  set exact_before [list $::exact_ends $::exact_worst $::exact_count $::exact_total]
+  set trims [trim_vt]
+  set trimmed [timing "after the threshold trims $label ([llength $trims] cells)" fix_trim$label]
+  if {[lindex $trimmed 0] < $setup - 0.5 || [lindex $trimmed 1] < $hold - 0.5} {
+    foreach trim [lreverse $trims] {
+      lassign $trim name from to
+      replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $from
+    }
+    lassign $exact_before ::exact_ends ::exact_worst ::exact_count ::exact_total
+    puts "threshold trims $label taken back"
+    return {}
+  }
+  set figures $trimmed
+  return $trims
+}
+set trims [trim_pass 1]
+# trims free setup slack on some paths: one more round of delay cells where hold still misses, and trims again
+if {[dict get $::exact_count hold] > 0 || [lindex $figures 1] < $hold_target} {
+  if {[hold_round [expr {$::env(FIX_ROUNDS) + 1}]]} {
+    lappend trims {*}[trim_pass 2]
+  }
+}
+set file [open $::env(OUT_DIR)/reports/fix_trims.tsv w]
+foreach trim $trims {
+  puts $file [join $trim "\t"]
+}
+close $file
+lassign $figures setup hold
+puts "fix stage: $count_hold delay cells, $count_slew repeaters, [llength $trims] threshold trims"
 wiring_check
 
 set reports $::env(OUT_DIR)/reports

@@ -33,3 +33,7 @@ if {$::env(SLICE_LIB) ne "" && [file exists $::env(SLICE_LIB)]} {
     read_liberty $::env(SLICE_LIB)
   }
 }
+
+# the stages up to the ECO also time setup from the scan inputs into SI pins, which the functional constraints
+# leave out from the fix stage on (see there)
+set ::scan_setup_timed 1

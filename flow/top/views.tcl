@@ -21,10 +21,15 @@ read_db $::env(VIEW_DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
-# the kit has one set of extraction rules, which serves every corner
+# the kit has one set of extraction rules, which serves every corner; the wires as sign-off extracts them
+# (OpenROAD's extractor), and a gate's inputs that carry one signal timed one by one, as sign-off's timer does
 set views $::env(VIEW_DIR)
 file mkdir $views
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source $::env(PNR_TIMING_HOOKS)
+timing_like_signoff
+source [file join [file dirname [info script]] parasitics.tcl]
+signoff_parasitics view_$corner
+read_sdc $::env(VIEW_SDC)
 write_timing_model -library_name koeiachain_nhr_$corner $views/koeiachain_nhr_$corner.lib
 
 # abstract, wires and netlist once, with the slow view
