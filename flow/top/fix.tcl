@@ -40,6 +40,8 @@ set extraction "-ext_model_file $platform/rcx_patterns.rules"
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set hold_target $::env(FIX_HOLD_TARGET)
+# the setup slack that removals and trims aim at, on the exact figures
+set trim_setup_target 0.5
 set delay_cell BUFx2_ASAP7_75t_R
 # what one delay cell adds at each corner, at least, and what it is taken to cost at SS; the cost is checked after
 # routing, where a round that loses more than 3 ps of setup is taken back (counted at 30 ps, 418 endpoints of run
@@ -247,7 +249,9 @@ proc fix_hold {round} {
       lappend options [list $cell $cost [expr {min($cells, 4)}] [dict get $steps slow]]
     }
     # the path's load pins from the endpoint back: the first whose setup slack takes all the cells of the
-    # regular kind, else of the small kind; else the pin and kind that give most
+    # regular kind, else of the small kind; else the pin and kind that give most (the small kind at the first pin
+    # that takes it, before the regular kind at a pin further back, ended hold 3.6 ps worse after round 1, run
+    # top-32)
     set pins {}
     foreach point [lreverse [dict get $paths $name]] {
       set pin [get_property $point pin]
@@ -298,6 +302,107 @@ proc fix_hold {round} {
   }
   puts "hold round $round: [dict size $need] endpoints below the target, $fixed get delay cells ($small of the small kind), $short fewer than they need for lack of setup slack"
   return $fixed
+}
+
+# setup: a hold buffer on the path of an endpoint that misses setup on the exact figures is taken out where the
+# hold that it gave is not needed: at each corner the session's hold slack through it, less its delay there, keeps
+# 4 ps (the session read hold up to 3.3 ps better than sign-off, run top-30), and every endpoint behind it that the
+# exact figures track at that corner keeps 1 ps. One buffer an endpoint and round, the slowest that may go.
+# (Run top-32: on the path of gen_port[7].u_queue.full, 4.3 ps short, two hold buffers of 19.6 and 15.7 ps stood
+# where hold had 16.7 ps to spare.)
+proc fix_setup_removals {round} {
+  set block [ord::get_db_block]
+  set chosen [dict create]
+  set misses 0
+  if {[dict exists $::exact_ends [list setup slow]]} {
+    dict for {name slack} [dict get $::exact_ends [list setup slow]] {
+      if {$slack >= $::trim_setup_target || [string first / $name] < 0} {
+        continue
+      }
+      incr misses
+      set pin [exact_pin $name]
+      set path [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0]
+      set best ""
+      set best_delay 0.0
+      foreach point [get_property $path points] {
+        set out [get_property $point pin]
+        if {[get_property $out is_port] || [get_property $out direction] ne "output"} {
+          continue
+        }
+        set inst [get_cells -of_objects $out]
+        set inst_name [get_full_name $inst]
+        if {![string match hold* $inst_name] || ![string match BUF* [get_property $inst ref_name]] || [dict exists $chosen $inst_name]} {
+          continue
+        }
+        set input [get_pins -of_objects $inst -filter "direction == input"]
+        set ok 1
+        set late 0.0
+        foreach scene {slow typical fast} {
+          set hold_path [lindex [find_timing_paths -through $out -path_delay min -corner $scene] 0]
+          if {$hold_path eq ""} {
+            continue
+          }
+          set at_in ""
+          set at_out ""
+          foreach hold_point [get_property $hold_path points] {
+            set hold_pin [get_property $hold_point pin]
+            if {$hold_pin eq $input} {
+              set at_in [get_property $hold_point arrival]
+            } elseif {$hold_pin eq $out} {
+              set at_out [get_property $hold_point arrival]
+            }
+          }
+          if {$at_in eq "" || $at_out eq ""} {
+            set ok 0
+            break
+          }
+          set delay [expr {$at_out - $at_in}]
+          if {[get_property $hold_path slack] - $delay < 4.0} {
+            set ok 0
+            break
+          }
+          if {[dict exists $::exact_ends [list hold $scene]]} {
+            foreach end [get_fanout -from $out -endpoints_only] {
+              set end_name [get_full_name $end]
+              if {[dict exists $::exact_ends [list hold $scene] $end_name] && \
+                  [dict get $::exact_ends [list hold $scene] $end_name] - $delay < 1.0} {
+                set ok 0
+                break
+              }
+            }
+          }
+          if {!$ok} {
+            break
+          }
+          if {$scene eq "slow"} {
+            set late $delay
+          }
+        }
+        if {$ok && $late > $best_delay} {
+          set best $inst_name
+          set best_delay $late
+        }
+      }
+      if {$best ne ""} {
+        dict set chosen $best $name
+      }
+    }
+  }
+  set removed 0
+  dict for {inst_name name} $chosen {
+    set inst [get_cells -quiet [string map {[ \\[ ] \\]} $inst_name]]
+    if {[llength $inst] != 1} {
+      error "fix: hold buffer $inst_name not found"
+    }
+    set before [llength [$block getInsts]]
+    remove_buffers $inst
+    if {[llength [$block getInsts]] != $before - 1} {
+      error "fix: removing $inst_name took [expr {$before - [llength [$block getInsts]]}] cells"
+    }
+    incr removed
+  }
+  puts "setup round $round: $misses endpoints below the target, $removed hold buffers taken out"
+  return $removed
 }
 
 # slew: a repeater halfway to the far loads of a wire, or beside a driver that its load slows
@@ -361,7 +466,13 @@ proc hold_round {round} {
   set exact_before [list $::exact_ends $::exact_worst $::exact_count $::exact_total]
   trial_open
   edits_open
-  set fixed [fix_hold $round]
+  # hold buffers come out only in the round after the threshold trims: taken out in every round, they moved the
+  # rounds' results and left setup 2.9 ps and hold 2.4 ps worse at the end (run top-32)
+  set fixed 0
+  if {$round > $::env(FIX_ROUNDS)} {
+    set fixed [fix_setup_removals $round]
+  }
+  incr fixed [fix_hold $round]
   incr fixed [fix_slew]
   set violations [edits_route $route_args $extraction]
   global_route -end_incremental
@@ -396,7 +507,6 @@ for {set round 1} {$round <= $::env(FIX_ROUNDS)} {incr round} {
 # top-32.)
 set trim_order {R L SL}
 set trim_reach 12.0
-set trim_setup_target 0.5
 proc session_slack {pin side scene} {
   set path [lindex [find_timing_paths -to $pin -path_delay [expr {$side eq "setup" ? "max" : "min"}] -corner $scene] 0]
   if {$path eq ""} {
@@ -418,12 +528,17 @@ proc session_through {out pin side scene} {
   }
   get_property $path slack
 }
-# Each tracked endpoint keeps an estimate, its exact slack to begin with. A trim moves it by the lesser of what
-# the session's slack of the endpoint and of its worst path through the trimmed cell moved: the session may rank
-# another path first, where sign-off's worst one runs through the cell (the first form, which followed the
-# endpoint's slack alone, lost 1.6 ps of setup on the exact figures over 86 trims, run top-32).
+# Each tracked endpoint keeps an estimate, its exact slack to begin with. A trim moves it by what the session's
+# slack of the endpoint moved, or less: the session may rank another path first where sign-off's worst one runs
+# through the trimmed cell, so the path through the cell is taken to lie as near the worst as the session's
+# ranking may err (2 ps on setup and 4 ps on hold: on port paths the session read setup 1.4 ps worse and hold up
+# to 3.3 ps better than sign-off, run top-30), and to move as the session's path through the cell moved. (The
+# first form, which followed the endpoint's slack alone, lost 1.6 ps of setup on the exact figures over 86 trims;
+# the second, which took the path through the cell as the worst, refused slowing an input buffer whose other
+# loads had 6 ps of setup, run top-32.)
+set trim_rank [dict create setup 2.0 hold 4.0]
 proc trim_vt {} {
-  global trim_order trim_reach
+  global trim_order trim_reach trim_rank
   set estimate [dict create]
   set by_pin [dict create]
   dict for {key ends} $::exact_ends {
@@ -498,10 +613,11 @@ proc trim_vt {} {
           foreach item $behind {
             lassign $item key end_pin end_before through_before
             lassign $key item_side item_scene
-            set delta [expr {min([session_slack $end_pin $item_side $item_scene] - $end_before, \
-              [session_through $out $end_pin $item_side $item_scene] - $through_before)}]
             set before [dict get $estimate $key]
-            set after [expr {$before + $delta}]
+            set gap [expr {max(0.0, $through_before - $end_before - [dict get $trim_rank $item_side])}]
+            set after [expr {min($before + [session_slack $end_pin $item_side $item_scene] - $end_before, \
+              $before + $gap + [session_through $out $end_pin $item_side $item_scene] - $through_before)}]
+            set delta [expr {$after - $before}]
             if {$after < $before - 0.25 && $after < [trim_target $item_side]} {
               set ok 0
               break
@@ -551,8 +667,9 @@ proc trim_pass {label} {
   return $trims
 }
 set trims [trim_pass 1]
-# trims free setup slack on some paths: one more round of delay cells where hold still misses, and trims again
-if {[dict get $::exact_count hold] > 0 || [lindex $figures 1] < $hold_target} {
+# trims free setup slack on some paths: one more round, with hold buffers taken out of setup misses and delay
+# cells where hold still misses, and trims again
+if {[dict get $::exact_count hold] > 0 || [dict get $::exact_count setup] > 0} {
   if {[hold_round [expr {$::env(FIX_ROUNDS) + 1}]]} {
     lappend trims {*}[trim_pass 2]
   }

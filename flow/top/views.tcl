@@ -36,7 +36,7 @@ write_timing_model -library_name koeiachain_nhr_$corner $views/koeiachain_nhr_$c
 # the level above routes nothing over the top and feeds its grid from bumps, so every layer in use is blocked whole
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/koeiachain_nhr.lef
-  write_spef $views/koeiachain_nhr.spef
+  file copy -force $::env(OUT_DIR)/view_$corner.spef $views/koeiachain_nhr.spef
   write_verilog $views/koeiachain_nhr.v
   write_sdc -map_hpins $views/koeiachain_nhr.sdc
 }

@@ -1,0 +1,59 @@
+Top: the fix stage on sign-off's figures
+========================================
+
+The stages up to the ECO rebuilt the layout of commit 4cc5226 byte for byte in their figures (placed -36.22 ps,
+balance -0.87 / -22.09 ps, routed -43.94 / -26.15 ps, after the ECO +0.65 / -31.75 ps in the flow's view), with
+the functional constraints of run top-30 read from the fix stage on. The fix stage then ran in the forms below,
+each from the same ECO database; every figure is from the stage's exact timing (``flow/top/exact_timing.tcl``,
+each corner and mode in a session of its own), which the sign-off runs of the first and third forms repeated
+to the picosecond (``signoff run --only slack,electrical``).
+
+Before the fix stage (after its first step, the clock leaves of run top-29): setup -4.3 ps (25 endpoints), hold
+-38.3 ps (603 endpoints, total -2.86 ns).
+
+====  ===========================================================  ==============  ==============
+form  change                                                       setup (ps)      hold (ps)
+====  ===========================================================  ==============  ==============
+1     decisions on exact figures, regular delay cells only,        -2.6 (3)        -7.7 (6)
+      threshold trims after the rounds (first trim rule)
+2     a small delay cell (super-low threshold) as well, at the     -4.3 (25)       -38.3 (603)
+      first pin that takes either kind; a round that loses over
+      3 ps of setup undone however much hold it gains: round 1
+      (-7.7 / -23.2 ps) was undone, and with it every later step
+3     regular cells at any pin of the path before the small       -1.5 (2)        -4.4 (1 at SS,
+      kind; more setup may go for more hold gained; trims that                     2 at TT, 4 at
+      follow the path through the trimmed cell; one more round                     FF)
+      after the trims (undone: hold -6.4 ps)
+4     as 3, with hold buffers taken out of setup misses in        -4.4 (7)        -6.8 (7)
+      every round: 9 in round 1, after which two queue registers
+      read hold -23.2 ps
+5     as 2 in the choice of cells, with the trims and removals     (stopped after
+      of 6                                                         round 3: -7.4 / -8.0)
+6     as 3, trims that allow for the session's ranking of paths    -1.5 (2)        -0.7 (5)
+      (2 ps on setup, 4 ps on hold), hold buffers taken out only
+      in the round after the trims (none could go; the round
+      was undone: setup -3.5, hold -2.6 ps)
+====  ===========================================================  ==============  ==============
+
+Form 6 is kept (its rounds repeat those of form 3: -4.1 / -19.6 ps after round 1, -5.9 / -5.6 ps after round
+2, round 3 undone at -7.9 / -7.5 ps; the trims, 10 cells, then took hold from -5.6 to -0.7 ps and setup from
+-5.9 to -1.5 ps). 803 delay cells and 30 repeaters in all. A round's rerouting moves endpoints it does not touch
+by a few ps either way (in form 4, two queue registers that no removed buffer fed went from -2 to -23 ps), so
+the stage keeps a round only on the exact figures of the whole layout, and the last picoseconds come from the
+trims, which change no wire.
+
+What is left
+------------
+
+The misses left by form 3 were ingress inputs into a queue's control registers. ``ing_desc[287]`` reaches
+``gen_port[2].u_queue.full`` and ``nonempty`` through an input buffer and a NOR2 input whose setup slack (14.4 ps
+in the session) takes no delay cell (the small one costs about 18 ps late at SS), while the hold miss is 4.4 ps
+at SS; slowing the input buffer by one threshold mends it in the session, but the second trim rule counted the
+slack of its other loads (clock-gate enables with 6 ps of setup in the session) as if their worst path ran through
+it. ``ing_desc[766]`` reaches ``gen_port[7].u_queue.full`` 1.5 ps late through two hold buffers of 19.6 and
+15.7 ps where hold has 16.7 ps to spare at FF; at SS, where the buffers are slowest, the session's hold
+through them, less either buffer's delay, leaves 2.1 ps, under the 4 ps that a removal must keep, so form 6 kept
+both. Form 6's trims mended the first pair (``input12837`` one threshold slower): hold at SS -4.4 to -0.6 ps.
+Left in form 6, on the exact figures: setup -1.5 ps at ``gen_port[7].u_queue.full`` (a path of super-low cells
+only) and -0.06 ps at a queue's clock-gate enable; hold -0.66 ps at ``gen_port[2].u_queue.full`` (SS and FF)
+and four endpoints at FF between -0.02 and -0.36 ps. Sign-off of this layout: run top-signoff-11.
