@@ -33,9 +33,15 @@ form  change                                                       setup (ps)   
       (2 ps on setup, 4 ps on hold), hold buffers taken out only
       in the round after the trims (none could go; the round
       was undone: setup -3.5, hold -2.6 ps)
+7     as 6, the round after the trims with cells of another       -1.5 (2)        -0.7 (5)
+      drive strength (3: two AND3 up a size, an input buffer
+      down one) and no delay cell; undone at -1.3 / -1.8 ps
+8     as 7, with threshold trims inside that round before it is   -1.5 (2)        -0.7 (5)
+      judged: -0.9 / -1.8 ps after them, undone
 ====  ===========================================================  ==============  ==============
 
-Form 6 is kept (its rounds repeat those of form 3: -4.1 / -19.6 ps after round 1, -5.9 / -5.6 ps after round
+Forms 6, 7 and 8 end in the same database, byte for byte: the last round of each was undone. Form 8 is the
+committed one (its rounds repeat those of form 3: -4.1 / -19.6 ps after round 1, -5.9 / -5.6 ps after round
 2, round 3 undone at -7.9 / -7.5 ps; the trims, 10 cells, then took hold from -5.6 to -0.7 ps and setup from
 -5.9 to -1.5 ps). 803 delay cells and 30 repeaters in all. A round's rerouting moves endpoints it does not touch
 by a few ps either way (in form 4, two queue registers that no removed buffer fed went from -2 to -23 ps), so
@@ -56,4 +62,4 @@ through them, less either buffer's delay, leaves 2.1 ps, under the 4 ps that a r
 both. Form 6's trims mended the first pair (``input12837`` one threshold slower): hold at SS -4.4 to -0.6 ps.
 Left in form 6, on the exact figures: setup -1.5 ps at ``gen_port[7].u_queue.full`` (a path of super-low cells
 only) and -0.06 ps at a queue's clock-gate enable; hold -0.66 ps at ``gen_port[2].u_queue.full`` (SS and FF)
-and four endpoints at FF between -0.02 and -0.36 ps. Sign-off of this layout: run top-signoff-11.
+and four endpoints at FF between -0.02 and -0.36 ps. Sign-off of this layout: run top-signoff-11 (forms 6 to 8 give it alike).

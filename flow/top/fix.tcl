@@ -459,7 +459,7 @@ set route_args "-droute_end_iter $::env(ROUTE_ITERATIONS)"
 # a round that leaves router violations, loses hold, or loses more than 3 ps of setup for less hold, is taken back
 # with its wires;
 # returns 0 once a round is taken back or mends nothing
-proc hold_round {round} {
+proc hold_round {round {trim_after 0}} {
   global figures count_hold count_slew route_args extraction
   lassign $figures setup hold
   set counts [list $count_hold $count_slew]
@@ -468,15 +468,25 @@ proc hold_round {round} {
   edits_open
   # hold buffers come out only in the round after the threshold trims: taken out in every round, they moved the
   # rounds' results and left setup 2.9 ps and hold 2.4 ps worse at the end (run top-32)
-  set fixed 0
+  # the round after the threshold trims puts in no delay cell (its 4 cells moved other endpoints and the round
+  # was undone, run top-32 form 6), only other drive strengths and removals
   if {$round > $::env(FIX_ROUNDS)} {
-    set fixed [fix_setup_removals $round]
+    set sized [trim_vt size]
+    set ::size_trims $sized
+    set fixed [expr {[llength $sized] + [fix_setup_removals $round]}]
+  } else {
+    set fixed [fix_hold $round]
   }
-  incr fixed [fix_hold $round]
   incr fixed [fix_slew]
   set violations [edits_route $route_args $extraction]
   global_route -end_incremental
   set figures [timing "round $round" fix_$round]
+  # a round's routing moves endpoints it does not touch by a ps or two; threshold trims, which change no wire,
+  # mend those before the round is judged (run top-32 form 7: three cells of another size took setup from -1.5
+  # to -1.3 ps and hold from -0.7 to -1.8 ps, and the round was undone)
+  if {$trim_after} {
+    set ::round_trims [trim_pass "$round"]
+  }
   lassign $figures new_setup new_hold
   # more than 3 ps of setup may go only for more hold gained (run top-32: a first round took hold from -38.3 to
   # -23.2 ps for 3.4 ps of setup, and the threshold trims won setup back)
@@ -537,7 +547,26 @@ proc session_through {out pin side scene} {
 # the second, which took the path through the cell as the worst, refused slowing an input buffer whose other
 # loads had 6 ps of setup, run top-32.)
 set trim_rank [dict create setup 2.0 hold 4.0]
-proc trim_vt {} {
+# the masters of the same function and threshold in other drive strengths, nearest first: larger ones for a
+# setup miss, smaller ones for a hold miss (sizes: the trims of the round after the threshold trims, which that
+# round's routing places and wires)
+proc trim_sizes {master side} {
+  if {![regexp {^([A-Z][A-Za-z0-9]*?)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> function size fast vt]} {
+    return {}
+  }
+  set found {}
+  foreach cell [get_lib_cells -quiet "*/${function}x*_ASAP7_75t_$vt"] {
+    set name [get_property $cell name]
+    if {[regexp {^[A-Z][A-Za-z0-9]*?x([0-9]+)(f?)_ASAP7_75t_} $name -> other other_fast] && ![string match *xp* $name] && \
+        ![string match *x1p* $name] && [lsearch -exact [lmap item $found {lindex $item 1}] $name] < 0} {
+      if {($side eq "setup" && $other > $size) || ($side eq "hold" && $other < $size)} {
+        lappend found [list [expr {abs($other - $size)}] $name]
+      }
+    }
+  }
+  lmap item [lsort -integer -index 0 $found] {lindex $item 1}
+}
+proc trim_vt {{mode threshold}} {
   global trim_order trim_reach trim_rank
   set estimate [dict create]
   set by_pin [dict create]
@@ -557,7 +586,8 @@ proc trim_vt {} {
     }
   }
   set trims {}
-  for {set pass 1} {$pass <= 3} {incr pass} {
+  set passes [expr {$mode eq "size" ? 1 : 3}]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
     set misses {}
     dict for {entry value} $estimate {
       if {$value < [trim_target [lindex $entry 0]]} {
@@ -585,15 +615,33 @@ proc trim_vt {} {
         }
         set at [lsearch -exact $trim_order $vt]
         if {$side eq "setup"} {
-          set choices [lrange $trim_order [expr {$at + 1}] end]
+          set choices [lmap flavour [lrange $trim_order [expr {$at + 1}] end] {set x $base$flavour}]
           set guard_property slack_min
         } else {
-          set choices [lreverse [lrange $trim_order 0 [expr {$at - 1}]]]
+          set choices [lmap flavour [lreverse [lrange $trim_order 0 [expr {$at - 1}]]] {set x $base$flavour}]
           set guard_property slack_max
+        }
+        # a size changes the load on the cell's drivers too: their other endpoints count as behind it
+        set sources [list $out]
+        if {$mode eq "size"} {
+          set choices [trim_sizes $master $side]
+          foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"] {
+              lappend sources $driver
+            }
+          }
+        }
+        if {[llength $choices] == 0} {
+          continue
         }
         # the tracked endpoints behind the cell (the trim's own among them), with the session's slacks before
         set behind {}
-        foreach end [get_fanout -from $out -endpoints_only] {
+        set seen {}
+        foreach end [concat {*}[lmap source $sources {get_fanout -from $source -endpoints_only}]] {
+          if {[dict exists $seen [get_full_name $end]]} {
+            continue
+          }
+          dict set seen [get_full_name $end] 1
           set end_name [get_full_name $end]
           if {[dict exists $by_pin $end_name]} {
             foreach item [dict get $by_pin $end_name] {
@@ -606,7 +654,7 @@ proc trim_vt {} {
         }
         set guard_before [get_property $out $guard_property]
         foreach choice $choices {
-          replace_cell $inst $base$choice
+          replace_cell $inst $choice
           set ok [expr {[get_property $out $guard_property] >= $guard_before - $trim_reach}]
           set moved {}
           set gain 0.0
@@ -631,7 +679,7 @@ proc trim_vt {} {
             foreach {key after} $moved {
               dict set estimate $key $after
             }
-            lappend trims [list [get_full_name $inst] $master $base$choice]
+            lappend trims [list [get_full_name $inst] $master $choice]
             incr changed
             break
           }
@@ -639,7 +687,7 @@ proc trim_vt {} {
         }
       }
     }
-    puts "trim pass $pass: [llength $misses] tracked misses, $changed cells changed threshold"
+    puts "trim pass $pass ($mode): [llength $misses] tracked misses, $changed cells changed"
     if {$changed == 0} {
       break
     }
@@ -667,11 +715,13 @@ proc trim_pass {label} {
   return $trims
 }
 set trims [trim_pass 1]
-# trims free setup slack on some paths: one more round, with hold buffers taken out of setup misses and delay
-# cells where hold still misses, and trims again
+# trims free setup slack on some paths: one more round, with cells of another drive strength on the paths that
+# still miss and hold buffers taken out of setup misses, and trims again
 if {[dict get $::exact_count hold] > 0 || [dict get $::exact_count setup] > 0} {
-  if {[hold_round [expr {$::env(FIX_ROUNDS) + 1}]]} {
-    lappend trims {*}[trim_pass 2]
+  set ::size_trims {}
+  set ::round_trims {}
+  if {[hold_round [expr {$::env(FIX_ROUNDS) + 1}] 1]} {
+    lappend trims {*}$::size_trims {*}$::round_trims
   }
 }
 set file [open $::env(OUT_DIR)/reports/fix_trims.tsv w]

@@ -14,12 +14,13 @@ tables in 13 SRAM macros, resolves one lookup per cycle in a fixed 9-cycle pipel
 merged to GDS at full size (8 slices of 13 macros). The slice's whole sign-off run (slice-signoff-08, the
 layout of run slice-21 with the abstract of commit 78c862d) gives SIGNOFF PASS: setup +2.9 ps at SS, hold
 +3.3 ps at FF, IR drop 0.47%, and so does its release run (`signoff run --release`, same layout). The top's
-whole run (top-signoff-10, commit 4cc5226) passes 27 checks, among them LVS, DRC, equivalence, gate
-simulation, IR drop (1.49% and 1.50%), power, mutants, the check of the signed-off partition, the slew limit
-(no pin over) and the port-register skew at every corner (27.2, 24.2 and 26.2 ps against 33.3 ps). It misses
-setup at SS by 3.8 ps (21 ingress endpoints), hold on input paths (-13.8 ps at SS, -9.7 ps at TT, -23.3 ps at
-FF, 14, 13 and 19 endpoints) and its die-area goal. Every miss stands in `signoff/pending` with its figure and cause. Release 1.0 is not made: the top is not
-signed off. The RTL is frozen at commit fcca7f3 (specification, RTL freeze).
+whole run (top-signoff-11, commit 9195896) passes 27 checks, among them LVS, DRC, equivalence, gate
+simulation, IR drop (1.49% and 1.49%), power, mutants, the check of the signed-off partition, the slew limit
+(no pin over) and the port-register skew at every corner (27.3, 24.4 and 26.3 ps against 33.3 ps). It misses
+setup at SS by 1.5 ps (2 endpoints) and hold by 0.66 ps at the most (ingress inputs into one queue's control
+registers), and its die-area goal; its record check fails until `runs/signoff.csv` takes this run's figures,
+which it now does. Every miss stands in `signoff/pending` with its figure and cause. Release 1.0 is not made: the
+top is not signed off. The RTL is frozen at commit fcca7f3 (specification, RTL freeze).
 
 ## Targets and measured results
 
@@ -30,11 +31,11 @@ signed off. The RTL is frozen at commit fcca7f3 (specification, RTL freeze).
 | placed setup WNS at SS, slice | no worse than -33 ps | +47.6 ps | runs/slice-21 (26f8fb7) |
 | placed setup WNS at SS, top | no worse than -33 ps | -36.2 ps, missed by 3 ps (the flow's placed timing, ideal clocks; total -0.18 ns) | runs/top-24 (placement of commit 89d92eb, unchanged in 4ef6667) |
 | routed setup / hold at SS and FF, slice | no negative slack | +2.9 ps / +3.3 ps (sign-off) | runs/slice-signoff-08 (layout of slice-21, abstract of 78c862d) |
-| routed setup / hold, top | no negative slack | -3.8 ps at SS (TT and FF pass) / -13.8 ps at SS, -9.7 ps at TT, -23.3 ps at FF (sign-off) | runs/top-signoff-10 (4cc5226) |
+| routed setup / hold, top | no negative slack | -1.5 ps at SS (2 endpoints; TT and FF pass) / -0.63 ps at SS, -0.14 ps at TT, -0.66 ps at FF (sign-off) | runs/top-signoff-11 (9195896) |
 | router violations, DRC and LVS, slice | none | 0 markers; drc and lvs pass | runs/slice-signoff-08 |
-| router violations, DRC and LVS, top | none | 0 router violations; drc and lvs pass | runs/top-signoff-10 (4cc5226) |
+| router violations, DRC and LVS, top | none | 0 router violations; drc and lvs pass | runs/top-signoff-11 (9195896) |
 | whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (28 checks), and PASS with `--release` | runs/slice-signoff-08 |
-| whole sign-off, top | SIGNOFF PASS | FAIL: 27 checks pass, levels, drc, lvs, electrical and record among them; clocks failed only on its stale pending row (removed); slack and goals open under pending rows | runs/top-signoff-10 (4cc5226) |
+| whole sign-off, top | SIGNOFF PASS | FAIL: 27 checks pass, levels, drc, lvs, electrical and clocks among them; slack and goals open under pending rows; record failed on the figures of the previous run, since replaced in runs/signoff.csv | runs/top-signoff-11 (9195896) |
 | partition utilization at RTL freeze | 66% | 28.7% (missed after three attempts, see doc/design_review.rst row L2) | runs slice-03, slice-10, slice-17 |
 | top die area (goal) | at most 208,700 um2 | 243,982 um2 (outlines below 153.1 x 169.6 um did not route in detail) | runs/slice-18 |
 | SLVT share | at most 25% of cells | slice 8.3%, top 0.8% | scripts/check_vt.py on the routed slice and placed top (4ef6667) |
