@@ -92,3 +92,7 @@ top-28-scan-taps-with-skew-stage,2026-12-25,koeiachain_nhr,ECO (scan stages on t
 top-signoff-09,2026-12-25,koeiachain_nhr,sign-off (whole run),-5.4,,-23.2,,0,8352,7b66b20
 top-29-clock-leaves,2026-12-25,koeiachain_nhr,fix (clock leaves moved to their tap; hold rounds as in top-27),-10.1,-843,-26.0,,0,,4cc5226
 top-signoff-10,2026-12-25,koeiachain_nhr,sign-off (whole run),-3.8,,-23.3,,0,8352,4cc5226
+top-30-exact-timing,2026-12-25,koeiachain_nhr,fix (threshold trims by hand on the final layout of 4cc5226; figures per corner as sign-off times them),-1.1,-2.1,-23.1,,,,uncommitted
+top-31-scan-exception-from-placement,2026-12-25,koeiachain_nhr,ECO (scan inputs' setup exception read from placement on; not kept),-114.8,-27641,-27.3,,,,uncommitted
+top-32-fix-stage-exact,2026-12-25,koeiachain_nhr,fix (decisions on sign-off's figures; threshold trims; form 6),-1.5,-1.6,-0.7,,0,,9195896
+top-signoff-11,2026-12-25,koeiachain_nhr,sign-off (whole run),-1.5,,-0.66,,0,8339,9195896

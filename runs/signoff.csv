@@ -3,19 +3,19 @@ koeiachain_nhr,bench_full_load_end_ns,6910
 koeiachain_nhr,bench_full_load_start_ns,5887
 koeiachain_nhr,bench_latency_max_cycles,16
 koeiachain_nhr,bench_lookups_per_128,127
-koeiachain_nhr,cell_area_um2,8351.58
+koeiachain_nhr,cell_area_um2,8339.38
 koeiachain_nhr,core_area_um2,243699
 koeiachain_nhr,die_area_um2,243982
-koeiachain_nhr,excepted_endpoints,4
-koeiachain_nhr,exceptions,10
-koeiachain_nhr,hold_slack_ns,-0.02325
+koeiachain_nhr,excepted_endpoints,12
+koeiachain_nhr,exceptions,11
+koeiachain_nhr,hold_slack_ns,-0.000658
 koeiachain_nhr,max_delays_ns,3.333
 koeiachain_nhr,period_ns,0.6667
-koeiachain_nhr,power_mw,735.684
-koeiachain_nhr,setup_slack_ns,-0.003772
+koeiachain_nhr,power_mw,735.634
+koeiachain_nhr,setup_slack_ns,-0.001534
 koeiachain_nhr,synth_cells,22758
-koeiachain_nhr,timed_endpoints,53584
-koeiachain_nhr,wire_length_um,1.31084e+06
+koeiachain_nhr,timed_endpoints,53576
+koeiachain_nhr,wire_length_um,1.31025e+06
 nhr_slice,bench_full_load_end_ns,6910
 nhr_slice,bench_full_load_start_ns,5887
 nhr_slice,bench_latency_max_cycles,16
