@@ -129,7 +129,7 @@ named by their ``test`` plusarg.
      - The budgets are referenced to the mean clock arrival at the port registers. The interface
        states the reference edge, and the integration notes give the insertion delay, which the
        chip-level clock balancing must account for. The figures (799 ps at SS from the ``clk`` pin)
-       come from run top-signoff-10, in which every port register lies within 33 ps of that edge at
+       come from run top-signoff-11, in which every port register lies within 33 ps of that edge at
        every corner.
      - sign-off port budget and port register skew checks (``sdc``, ``clocks``) at both levels,
        flat timing run

@@ -46,7 +46,11 @@ scan ports       3 ns             against ``scan_clk``
 ================ ================ ========================================================
 
 The setup figures include 20 ps of clock uncertainty. For hold, the outside minimum is 0 ps on
-each port, with 8 ps of uncertainty.
+each port, with 8 ps of uncertainty. In functional mode the scan ports are timed with the budgets of
+the data ports, except setup from ``scan_in`` into the SI pins of the top's chain heads, which is false
+there (``scan_en`` is 0, so those flops take D); the top's Liberty views leave that exception out (the
+timing model keeps no exception with ``-to``), so they time those inputs tighter than the block
+needs.
 
 =========== ================================= =====================================
 Corner      Insertion delay, ``clk`` pin to   Skew of the port registers
@@ -58,8 +62,8 @@ FF          465 ps                            26 ps
 =========== ================================= =====================================
 
 The figures are the mean clock arrival at the port registers and their largest distance from it, as
-the whole sign-off run top-signoff-10 measured them on the routed top (commit 4cc5226). Every one of the
-6,850 port registers lies within the limit of 33 ps of the mean at every corner.
+the whole sign-off run top-signoff-11 measured them on the routed top (commit 9195896; 27.3, 24.4 and
+26.3 ps). Every one of the 6,850 port registers lies within the limit of 33 ps of the mean at every corner.
 
 Hand-off views
 ==============
@@ -164,7 +168,7 @@ Scan
 
 The block has 40 scan chains, shifted by ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1: 8 in
 the top of 1,201 to 1,234 flops and 4 in each slice of 1,211 or 1,212 flops. A flush of every chain
-takes 1,362 shift cycles (``scripts/check_scan_sim.py`` on the final netlists of commit 4cc5226). The chain numbering
+takes 1,362 shift cycles (``scripts/check_scan_sim.py`` on the final netlists of commit 9195896). The chain numbering
 is given in the *Koeiachain-NHR interface*, section Top-level ports.
 
 Status and open items
@@ -172,12 +176,11 @@ Status and open items
 
 The slice (``nhr_slice``) is signed off: its whole sign-off run gives SIGNOFF PASS on the layout of run
 slice-21 with the abstract of commit 78c862d (run slice-signoff-08). The top (``koeiachain_nhr``) is not
-signed off; its last whole run is top-signoff-10 (commit 4cc5226). Each open item stands in
+signed off; its last whole run is top-signoff-11 (commit 9195896). Each open item stands in
 ``signoff/pending`` with its figure and cause:
 
-* setup at SS, -3.8 ps on 21 ingress endpoints (TT and FF pass), and hold on input paths, -13.8 ps at SS,
-  -9.7 ps at TT and -23.3 ps at FF (ingress inputs into the queues, ``scan_in`` ports into the result
-  registers' scan inputs);
+* setup at SS, -1.5 ps on 2 endpoints (TT and FF pass), and hold, -0.63 ps at SS, -0.15 ps at TT and
+  -0.66 ps at FF, all on ingress inputs into the control registers of queues 2 and 7;
 * the die area of 243,982 um2 against the goal of 208,700 um2, with the slice at 28.7% utilization
   against 66%;
 * no instance halos around the slice's SRAM macros in the delivered DEF (placement regions keep cells

@@ -63,3 +63,11 @@ both. Form 6's trims mended the first pair (``input12837`` one threshold slower)
 Left in form 6, on the exact figures: setup -1.5 ps at ``gen_port[7].u_queue.full`` (a path of super-low cells
 only) and -0.06 ps at a queue's clock-gate enable; hold -0.66 ps at ``gen_port[2].u_queue.full`` (SS and FF)
 and four endpoints at FF between -0.02 and -0.36 ps. Sign-off of this layout: run top-signoff-11 (forms 6 to 8 give it alike).
+
+A session by hand on this layout, for the next step: the register ``gen_port[2].u_queue.full`` takes its clock
+through a delay cell of its own from the skew stage (``clock_delay25885``, regular threshold); one threshold
+faster, the session moves its hold from 1.3 to 6.9 ps at SS and from -0.9 to 1.0 ps at FF and its setup from
+6.2 to 1.3 ps (9.0 ps on the exact figures before), with no other endpoint behind it worse than -0.6 ps (an
+output, which sign-off passes by 36 ps). ``gen_port[7].u_queue.full`` takes its clock through four such cells,
+all of the slowest threshold already: a later clock there needs one more cell, which a routed round places. The
+fix stage trims no clock cell yet.

@@ -43,12 +43,12 @@ top is not signed off. The RTL is frozen at commit fcca7f3 (specification, RTL f
 | SRAM enabled only in a cycle that reads or writes it | always | 0 violations and 0 missed enables in every cycle of 5 bench runs; at 25% load 26,242 enabled macro-cycles in 1,792 traffic cycles of 8 slices | `make ce-check` (tests/ce_monitor_tb.sv) |
 | idle standard-cell power | at most 15% of full load | 3.4% (9.4 mW of 274.9 mW; 681.9 mW at full load with the SRAMs by the specification's figures) | scripts/power_workloads.py --jobs 3 at TT on the final layouts of commit 4cc5226, both levels extracted (runs/top-signoff-10) |
 | 25% load standard-cell power | at most 40% of full load | 30.5% (83.7 mW) | as above |
-| static IR drop at full load (sign-off's split) | top 1.8%, slice 0.6% | top 1.49% (VDD), 1.50% (VSS); slice 0.47% (VDD), 0.44% (VSS) | runs/top-signoff-10, runs/slice-signoff-08 |
+| static IR drop at full load (sign-off's split) | top 1.8%, slice 0.6% | top 1.49% (VDD), 1.49% (VSS); slice 0.47% (VDD), 0.44% (VSS) | runs/top-signoff-11, runs/slice-signoff-08 |
 | static IR drop at 1.25 x full load, both levels summed | at most 3% per rail | VDD 2.44% (top 1.86% + slice 0.58%), VSS 2.42% (1.88% + 0.54%), scaled from sign-off's node voltages | scripts/ir_map.py --signoff-top/--signoff-slice on runs top-signoff-10 and slice-signoff-08; maps in doc/images/ir_*.png |
-| no control output unknown after reset (four-state) | none | none, on the final layout netlists of both levels (top: 280 of 280 lookups returned; slice: 32 of 32) | scripts/four_state_sim.py on the layouts of commit 4cc5226 (runs/top-signoff-10) |
-| scan shift of every chain | all chains flush | top: 40 chains through the slices' netlists, 1,362 shift cycles, 0 wrong bits; slice: 4 chains, 1,340 cycles, 0 wrong | scripts/check_scan_sim.py on the final layout netlists of commit 4cc5226 (top, runs/top-signoff-10) and 7b66b20 (slice, unchanged) |
+| no control output unknown after reset (four-state) | none | none, on the final layout netlists of both levels (top: 280 of 280 lookups returned; slice: 32 of 32) | scripts/four_state_sim.py on the layouts of commit 9195896 (runs/top-signoff-11) |
+| scan shift of every chain | all chains flush | top: 40 chains through the slices' netlists, 1,362 shift cycles, 0 wrong bits; slice: 4 chains, 1,340 cycles, 0 wrong | scripts/check_scan_sim.py on the final layout netlists of commit 9195896 (top, runs/top-signoff-11) and 7b66b20 (slice, unchanged) |
 | reset rules (minimum length, first cycle, write slots, random start) | every item | all runs pass | sign-off bench test=reset and test=start, scripts/four_state_sim.py --rtl |
-| flat timing across the hierarchy | no negative slack | -11.8 ps setup and -11.5 ps hold at SS, -17.8 ps hold at FF (the layout tool's extraction of the final top; sign-off -3.8 ps setup) | scripts/flat_timing.py with the final top's extraction (4cc5226, runs/top-signoff-10) |
+| flat timing across the hierarchy | no negative slack | -25.4 ps setup and -14.4 ps hold at SS, -29.0 ps hold at FF; sign-off, timing each corner in a session of its own with each corner's own reference register, reads -1.5 and -0.66 ps on the same layout: this script times SS and FF in one session against the reference register of the top's slow session, and in the layout tool's timer | scripts/flat_timing.py with the final top's OpenROAD extraction (9195896, runs/top-signoff-11) |
 
 ## What is closed and what is open
 
@@ -59,23 +59,24 @@ equivalence of both levels' netlists with the RTL, the slice placed within the p
 slice as a whole (SIGNOFF PASS), the hand-off views of both levels (`make views`: GDS, LEF, Liberty at SS,
 TT and FF, netlist, SPEF and the SDC of each mode), and at the top its IR drop, its DRC at the slices'
 edges (the slice abstract now shows the slice's own wires in its edge bands), the balance of its scan
-chains, its slew limit and its port-register skew at every corner (run top-signoff-10). The six slice mutants that the sign-off bench misses are listed in runs/slice-signoff-07; the
+chains, its slew limit and its port-register skew at every corner (run top-signoff-11). The six slice mutants that the sign-off bench misses are listed in runs/slice-signoff-07; the
 project's own monitors (`make ce-check`, `make gate-check`) catch five of them, and mutant 103 is caught by
 nothing (runs/slice-bench-mutants.rst).
 
 Open: the top's placed timing, 3 ps outside its target of -33 ps (-36.2 ps, run top-24). Open and listed in
-`signoff/pending`: the top's setup at SS (-3.8 ps on ingress inputs) and hold on input paths (-13.8 ps at
-SS, -9.7 ps at TT, -23.3 ps at FF), where each input must fit a window of the period less its budgets and the
-spread that the 5% derates give to some 800 ps of clock insertion, with no common-path credit at a port; the
-66% partition utilization and with it the top's die goal; and keep-outs around the slice's SRAM macros (hard
-halos pass the floorplan check but stop the slice's detailed route). The top's timing moved from -221 ps to
--29 ps with clock trunks split at the mux and balanced in a stage of their own (runs top-23 and top-24), and
-to -3.8 ps with three stages after routing (runs top-27 and top-29): a skew stage that moves the ports' registers toward
-their mean at SS and FF on extracted wires, the ECO stage on setup alone, and a fix stage that mends hold at
-three corners and slew with a few cells at named pins, after moving clock leaves that ran back to a far root
-buffer onto their tap. The skew and fix stages take their decisions on OpenROAD's
-extraction of the layout, which matches sign-off's timing, where the layout tool's own extraction had read
-the top's late clock pins up to 31 ps early (run top-25).
+`signoff/pending`: the top's setup at SS (-1.5 ps, 2 endpoints) and hold (-0.66 ps at the most), all on
+ingress inputs into the control registers of queues 2 and 7, whose paths share gates with setup-critical ones
+so that each has a window of a few ps between its hold and its setup slack; the 66% partition utilization and
+with it the top's die goal; and keep-outs around the slice's SRAM macros (hard halos pass the floorplan check
+but stop the slice's detailed route). The top's timing moved from -221 ps to -29 ps with clock trunks split at
+the mux and balanced in a stage of their own (runs top-23 and top-24), to -3.8 ps with three stages after
+routing (runs top-27 and top-29: a skew stage for the ports' registers, the ECO stage on setup alone, and a fix
+stage for hold and slew), and to -1.5 / -0.66 ps once the fix stage took its decisions on sign-off's own
+figures: each corner and mode timed in an OpenROAD session of its own, equal to sign-off endpoint for endpoint,
+where the stage's three-corner session had read port paths up to 6 ps off (run top-30), and ending with
+threshold trims that need no new wire (run top-32). In functional mode, setup from the scan inputs into SI pins
+is a false path (scan_en is 0 there; `scripts/check_scan_deselect.py` proves it on the layout), which mended
+the hold of the chain heads at FF (-23.3 ps), out of reach of any delay cell while that setup was timed.
 
 ## Layout of the repository
 
