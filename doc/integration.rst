@@ -121,23 +121,24 @@ Supplies and power
 
 VDD and VSS bumps alternate on a 50 um pitch over the whole outline on M9. M8 and M9 carry power
 only. The static drop limit is 3% per rail at 1.25 times full-load power, shared between the top
-and the slices. At full load the top drops 1.49% (VDD) and 1.50% (VSS) and a slice 0.47% and 0.44%
-(runs top-signoff-10 and slice-signoff-08); at 1.25 times full load the two levels sum to 2.44% and 2.42%.
+and the slices. At full load the top drops 1.49% (VDD) and 1.49% (VSS) and a slice 0.47% and 0.44%
+(runs top-signoff-11 and slice-signoff-08); at 1.25 times full load the two levels sum to 2.44% and 2.42%.
 
 =============== ============================= =================================================
 Workload        Standard cells, typical       With the SRAMs by the specification's figures
 =============== ============================= =================================================
-full load       274.9 mW                      about 682 mW
-25% load        83.7 mW (30.5% of full load)  about 205 mW
+full load       274.0 mW                      about 681 mW
+25% load        83.4 mW (30.4% of full load)  about 205 mW
 idle            9.4 mW (3.4% of full load)    about 30 mW
 =============== ============================= =================================================
 
 These figures come from ``scripts/power_workloads.py --jobs 3`` at TT on the final layouts of commit
-4cc5226 (run top-signoff-10), both levels with their extracted parasitics, each over a window of four
+9195896 (run top-signoff-11; the top's parasitics from OpenROAD's extraction) and of run slice-21, both levels
+with their extracted parasitics, each over a window of four
 128-cycle frames that ends the bench's full-load window, the last traffic of the 25% load run and the end
-of the idle run. The top's own cells take 61.9 mW at full load and 6.5 mW idle. The SRAMs have
+of the idle run. The top's own cells take 61.0 mW at full load and 6.5 mW idle. The SRAMs have
 typical-only views, so every figure that includes them is an estimate. The sign-off command's own power
-check reads 735.7 mW in all at TT over the full-load window (run top-signoff-10). At 25% load no macro is
+check reads 735.6 mW in all at TT over the full-load window (run top-signoff-11). At 25% load no macro is
 enabled in a cycle that neither reads nor writes it (``make ce-check``).
 
 Port-0 write pacing

@@ -40,3 +40,15 @@ The new exception is the functional mode's false setup from the scan inputs into
 heads; ``scripts/check_scan_deselect.py`` proves on this layout that SE is held at 0 at each of the 8 SI pins
 that a scan input reaches in that mode. What is left of timing are ingress inputs into the control registers of
 queues 2 and 7 (run top-32); with the die-area goal they are the only open items of the top's sign-off.
+
+Checks of the project on this layout (commit 9195896): ``scripts/check_scan_sim.py`` flushed all 40 chains of the
+top with its slices' netlists (1,362 shift cycles, 0 wrong bits); ``scripts/four_state_sim.py`` passed its 30
+items (top: 280 of 280 lookups returned); ``scripts/check_scan_deselect.py`` passed (8 SI pins); ``scripts/
+power_workloads.py --jobs 3`` at TT, with the top's final SPEF from OpenROAD's extraction, passed its 96 items:
+standard cells 274.0 mW at full load (top 61.0 mW), 83.4 mW at 25% load (30.4%), 9.4 mW idle (3.4%), 681.0 mW
+with the SRAMs by the specification's figures; ``scripts/ir_map.py`` on this run's node voltages gives, at 1.25
+times full load, 2.44% (VDD) and 2.42% (VSS) for both levels summed, maps redrawn in ``doc/images/``;
+``scripts/flat_timing.py`` with the same SPEF read -25.4 ps setup and -14.4 ps hold at SS and -29.0 ps hold at FF
+and fails: it times SS and FF in one session of the layout tool's timer against the reference register of the
+top's slow session, where sign-off times each corner alone against that corner's own. ``make
+views-koeiachain_nhr`` rewrote the top's hand-off views from this layout on OpenROAD's extraction.

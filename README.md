@@ -41,10 +41,10 @@ top is not signed off. The RTL is frozen at commit fcca7f3 (specification, RTL f
 | SLVT share | at most 25% of cells | slice 8.3%, top 0.8% | scripts/check_vt.py on the routed slice and placed top (4ef6667) |
 | flops behind clock gates | at least 95% | slice 99.94%, top 98.16% | scripts/check_gating.py on the synthesized netlists (4ef6667) |
 | SRAM enabled only in a cycle that reads or writes it | always | 0 violations and 0 missed enables in every cycle of 5 bench runs; at 25% load 26,242 enabled macro-cycles in 1,792 traffic cycles of 8 slices | `make ce-check` (tests/ce_monitor_tb.sv) |
-| idle standard-cell power | at most 15% of full load | 3.4% (9.4 mW of 274.9 mW; 681.9 mW at full load with the SRAMs by the specification's figures) | scripts/power_workloads.py --jobs 3 at TT on the final layouts of commit 4cc5226, both levels extracted (runs/top-signoff-10) |
-| 25% load standard-cell power | at most 40% of full load | 30.5% (83.7 mW) | as above |
+| idle standard-cell power | at most 15% of full load | 3.4% (9.4 mW of 274.0 mW; 681.0 mW at full load with the SRAMs by the specification's figures) | scripts/power_workloads.py --jobs 3 at TT on the final layouts of commit 9195896 (top, OpenROAD extraction) and of run slice-21, both levels extracted (runs/top-signoff-11) |
+| 25% load standard-cell power | at most 40% of full load | 30.4% (83.4 mW) | as above |
 | static IR drop at full load (sign-off's split) | top 1.8%, slice 0.6% | top 1.49% (VDD), 1.49% (VSS); slice 0.47% (VDD), 0.44% (VSS) | runs/top-signoff-11, runs/slice-signoff-08 |
-| static IR drop at 1.25 x full load, both levels summed | at most 3% per rail | VDD 2.44% (top 1.86% + slice 0.58%), VSS 2.42% (1.88% + 0.54%), scaled from sign-off's node voltages | scripts/ir_map.py --signoff-top/--signoff-slice on runs top-signoff-10 and slice-signoff-08; maps in doc/images/ir_*.png |
+| static IR drop at 1.25 x full load, both levels summed | at most 3% per rail | VDD 2.44% (top 1.86% + slice 0.58%), VSS 2.42% (1.88% + 0.54%), scaled from sign-off's node voltages | scripts/ir_map.py --signoff-top/--signoff-slice on runs top-signoff-11 and slice-signoff-08; maps in doc/images/ir_*.png |
 | no control output unknown after reset (four-state) | none | none, on the final layout netlists of both levels (top: 280 of 280 lookups returned; slice: 32 of 32) | scripts/four_state_sim.py on the layouts of commit 9195896 (runs/top-signoff-11) |
 | scan shift of every chain | all chains flush | top: 40 chains through the slices' netlists, 1,362 shift cycles, 0 wrong bits; slice: 4 chains, 1,340 cycles, 0 wrong | scripts/check_scan_sim.py on the final layout netlists of commit 9195896 (top, runs/top-signoff-11) and 7b66b20 (slice, unchanged) |
 | reset rules (minimum length, first cycle, write slots, random start) | every item | all runs pass | sign-off bench test=reset and test=start, scripts/four_state_sim.py --rtl |
