@@ -108,17 +108,19 @@ The test command, which CI runs:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the
 macro-enable and root clock-gate monitors, the layout flow of both levels through detailed routing,
 `signoff run --early` on each placed layout, the project's own checks (database, stage slack and router
-violations, floorplan and scan, the slice abstract's edge bands, SLVT share, clock gating, and the bad
+violations, floorplan and scan, the slice abstract's edge bands, SLVT share, clock gating, the proof of the
+functional mode's false setup paths from the scan inputs (`scripts/check_scan_deselect.py`), and the bad
 cases in `tests/run_cases.sh`), and the equivalence of the last netlist of each level with the RTL. A miss
-fails it unless `signoff/pending` lists it. From a clean clone, CI passed at commit e0bfdb8 in 23
-minutes (1,371 s) on this machine; the commits after it change records and documents only. Earlier,
-it took 23 to 25 minutes (commits 225e95f, c6ed265, 4656c6f and 5234bf3).
+fails it unless `signoff/pending` lists it. From a clean clone, CI passed at commit 705440d in 23
+minutes (1,363 s) on this machine; the commits after it change records and documents only. Earlier,
+it took 23 to 25 minutes (commits e0bfdb8, 225e95f, c6ed265, 4656c6f and 5234bf3).
 
 Other targets: `make final-nhr_slice views-nhr_slice` builds the slice to GDS, through its routed repair (`make eco-nhr_slice`), with its hand-off views
 (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/nhr_slice/`; `make route-koeiachain_nhr`
 builds the top through routing (its clock tree in two stages: the tree, `flow/top/cts.tcl`, and the
 balancing with the repair after it, `flow/top/balance.tcl`, in a session of its own), `make eco-koeiachain_nhr` adds the repair on the routed database and
-`make final-koeiachain_nhr` the fill, checks, extraction and the GDS merged with the slices' own.
+`make final-koeiachain_nhr` the skew and fix stages (the fix stage times each corner and mode in an OpenROAD
+session of its own, as sign-off does), the fill, checks, extraction and the GDS merged with the slices' own.
 `make signoff` builds every level to GDS and runs the whole sign-off of the slice, then of the top, and
-the project's power, IR, four-state and flat timing scripts. A stage reruns only when the content of its
+the project's power, IR, four-state, flat timing and scan-exception scripts. A stage reruns only when the content of its
 inputs or settings changes.
