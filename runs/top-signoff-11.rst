@@ -48,7 +48,12 @@ power_workloads.py --jobs 3`` at TT, with the top's final SPEF from OpenROAD's e
 standard cells 274.0 mW at full load (top 61.0 mW), 83.4 mW at 25% load (30.4%), 9.4 mW idle (3.4%), 681.0 mW
 with the SRAMs by the specification's figures; ``scripts/ir_map.py`` on this run's node voltages gives, at 1.25
 times full load, 2.44% (VDD) and 2.42% (VSS) for both levels summed, maps redrawn in ``doc/images/``;
-``scripts/flat_timing.py`` with the same SPEF read -25.4 ps setup and -14.4 ps hold at SS and -29.0 ps hold at FF
-and fails: it times SS and FF in one session of the layout tool's timer against the reference register of the
-top's slow session, where sign-off times each corner alone against that corner's own. ``make
+``scripts/flat_timing.py`` with the same SPEF first read -25.4 ps setup and -14.4 ps hold at SS and -29.0 ps
+hold at FF: it timed SS and FF in one session of the layout tool's timer against the reference register of the
+top's slow session, chosen without parasitics. It now times each corner in a session of its own against that
+corner's reference register, chosen on the top's extraction (the same registers as sign-off's at SS), and reads
+-1.9 ps setup and -0.85 ps hold at SS, both on the paths that sign-off reads at -1.5 and -0.63 ps, and -18.1 ps
+hold at FF on the output ``scan_out[0]``, which sign-off passes: the layout tool's timer gives that path 13 ps of
+common-path credit from the reference register where OpenROAD's gives about 70. The same script run in OpenROAD
+(``openroad`` for both sessions) had not ended its first flat session after 30 minutes and was stopped. ``make
 views-koeiachain_nhr`` rewrote the top's hand-off views from this layout on OpenROAD's extraction.

@@ -12,7 +12,8 @@ from power_workloads import Failure, cell_liberty, latest_top_def, run, sram_lib
 USAGE = """flat_timing.py [options]
        flat_timing.py --judge FIGURES
 Times the whole chip flat, the top's netlist with every slice's netlist and parasitics under its instance path, in
-both modes at the slow and the fast corner, and fails on any negative setup or hold slack. --judge reads the
+both modes at the slow and the fast corner, each corner in a session of its own with the ports' reference register
+of that corner, and fails on any negative setup or hold slack. --judge reads the
 figures of an earlier run and judges them again."""
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -25,6 +26,7 @@ SLICE_DEF = "build/nhr_slice/final/nhr_slice.def"
 SLICE_SPEF = "build/nhr_slice/views/nhr_slice.spef"
 SLICE_LEF = "build/nhr_slice/views/nhr_slice.lef"
 SLICE_SS_VIEW = "build/nhr_slice/views/nhr_slice_SS.lib"
+SLICE_FF_VIEW = "build/nhr_slice/views/nhr_slice_FF.lib"
 
 def liberty(corner):
     # the macros have typical views only, which serve both corners
@@ -81,7 +83,8 @@ def measure(options, item):
     os.makedirs(work, exist_ok=True)
     top_def = options.top_def or latest_top_def()
     inputs = {"top_def": top_def, "top_spef": options.top_spef or "", "slice_def": options.slice_def,
-              "slice_spef": options.slice_spef, "slice_lef": options.slice_lef, "slice_view": options.slice_view}
+              "slice_spef": options.slice_spef, "slice_lef": options.slice_lef, "slice_view": options.slice_view,
+              "slice_view_fast": options.slice_view_fast}
     for path in inputs.values():
         if path and not os.path.isfile(os.path.join(REPOSITORY, path)):
             raise reader.ReadError(f"{path}: no such file")
@@ -102,44 +105,54 @@ def measure(options, item):
 
     figures = {"databases": inputs, "modes": {}}
     netlists = None
+    views = {"ss": options.slice_view, "ff": options.slice_view_fast}
     for mode in MODES:
         sdc = f"constraints/koeiachain_nhr.{mode}.sdc"
-
-        # the top alone gives its netlist, its estimated parasitics where it has no extraction, and its reference pins
-        log = os.path.join(work, f"top_{mode}.log")
-        spef_out = "" if options.top_spef or mode != MODES[0] else top_spef
-        problem = layout_session(os.path.join(REPOSITORY, "scripts", "flat_top.tcl"), log,
-                                 {"FLAT_LEFS": " ".join(lefs), "FLAT_SS_LIBERTY": " ".join(liberty("SS")),
-                                  "FLAT_SLICE_VIEW": options.slice_view, "FLAT_TOP_DEF": top_def,
-                                  "FLAT_OUT": work, "FLAT_SDC": sdc, "FLAT_WRITE_SPEF": spef_out,
-                                  "PLATFORM_DIR": PLATFORM}, options.threads, options.timeout)
-        if problem:
-            raise Failure(f"top_session_{mode}_{problem},see_{log}")
-        references = {}
-        with reader.open_text(log) as stream:
-            for line in stream:
-                match = re.match(r"reference (\S+) (\S+)$", line.strip())
-                if match:
-                    references[match.group(1)] = match.group(2)
-        if not references or "none" in references.values():
-            raise Failure(f"no_reference_pin_in_{log}")
-
-        # the whole chip
-        log = os.path.join(work, f"flat_{mode}.log")
-        environment = {"FLAT_SS_LIBERTY": " ".join(liberty("SS")), "FLAT_FF_LIBERTY": " ".join(liberty("FF")),
-                       "FLAT_TOP_NETLIST": os.path.join(work, "koeiachain_nhr.v"),
-                       "FLAT_SLICE_NETLIST": slice_netlist, "FLAT_TOP_SPEF": top_spef,
-                       "FLAT_SLICE_SPEF": options.slice_spef, "FLAT_SDC": sdc, "FLAT_OUT": work, "FLAT_MODE": mode}
-        environment.update({f"FLAT_REFERENCE_{clock}": pin for clock, pin in references.items()})
         for old in os.listdir(work):
             if old.startswith(f"{mode}_"):
                 os.remove(os.path.join(work, old))
-        print(f"timing {mode} flat, reference {' '.join(f'{clock}:{pin}' for clock, pin in references.items())}")
-        problem = layout_session(os.path.join(REPOSITORY, "scripts", "flat_timing.tcl"), log, environment,
-                                 options.threads, options.timeout)
-        item(problem is None, f"session.{mode}", problem or "exit_0", "exit_0")
-        if problem:
-            raise Failure(f"flat_session_{mode}_{problem},see_{log}")
+        references = {}
+        flat_logs = {}
+        # one corner a session, as sign-off times each corner with its own reference register
+        for corner in CORNERS:
+            # the top alone gives its netlist, its estimated parasitics where it has no extraction, and its
+            # reference pins at this corner
+            log = os.path.join(work, f"top_{mode}_{corner}.log")
+            writes = not options.top_spef and mode == MODES[0] and corner == CORNERS[0]
+            problem = layout_session(os.path.join(REPOSITORY, "scripts", "flat_top.tcl"), log,
+                                     {"FLAT_LEFS": " ".join(lefs), "FLAT_LIBERTY": " ".join(liberty(corner.upper())),
+                                      "FLAT_SLICE_VIEW": views[corner], "FLAT_TOP_DEF": top_def,
+                                      "FLAT_OUT": work, "FLAT_SDC": sdc, "FLAT_WRITE_SPEF": top_spef if writes else "",
+                                      "FLAT_READ_SPEF": "" if writes else top_spef,
+                                      "PLATFORM_DIR": PLATFORM}, options.threads, options.timeout)
+            if problem:
+                raise Failure(f"top_session_{mode}_{corner}_{problem},see_{log}")
+            corner_references = {}
+            with reader.open_text(log) as stream:
+                for line in stream:
+                    match = re.match(r"reference (\S+) (\S+)$", line.strip())
+                    if match:
+                        corner_references[match.group(1)] = match.group(2)
+            if not corner_references or "none" in corner_references.values():
+                raise Failure(f"no_reference_pin_in_{log}")
+            references[corner] = corner_references
+
+            # the whole chip at this corner
+            log = os.path.join(work, f"flat_{mode}_{corner}.log")
+            environment = {"FLAT_LIBERTY": " ".join(liberty(corner.upper())), "FLAT_CORNER": corner,
+                           "FLAT_TOP_NETLIST": os.path.join(work, "koeiachain_nhr.v"),
+                           "FLAT_SLICE_NETLIST": slice_netlist, "FLAT_TOP_SPEF": top_spef,
+                           "FLAT_SLICE_SPEF": options.slice_spef, "FLAT_SDC": sdc, "FLAT_OUT": work, "FLAT_MODE": mode}
+            environment.update({f"FLAT_REFERENCE_{clock}": pin for clock, pin in corner_references.items()})
+            print(f"timing {mode} flat at {corner}, reference "
+                  f"{' '.join(f'{clock}:{pin}' for clock, pin in corner_references.items())}")
+            problem = layout_session(os.path.join(REPOSITORY, "scripts", "flat_timing.tcl"), log, environment,
+                                     options.threads, options.timeout)
+            item(problem is None, f"session.{mode}.{corner}", problem or "exit_0", "exit_0")
+            if problem:
+                raise Failure(f"flat_session_{mode}_{corner}_{problem},see_{log}")
+            flat_logs[corner] = log
+        log = flat_logs[CORNERS[0]]
 
         if netlists is None:
             masters, _ = reader.read_lef(lefs[1:])
@@ -197,6 +210,7 @@ def main(arguments):
     parser.add_argument("--slice-spef", default=SLICE_SPEF)
     parser.add_argument("--slice-lef", default=SLICE_LEF)
     parser.add_argument("--slice-view", default=SLICE_SS_VIEW)
+    parser.add_argument("--slice-view-fast", default=SLICE_FF_VIEW)
     parser.add_argument("--work", default=os.path.join(REPOSITORY, "build", "flat"))
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)

@@ -1,19 +1,20 @@
-define_corners ss ff
-foreach corner {ss ff} {
-  foreach lib $::env(FLAT_[string toupper $corner]_LIBERTY) {
-    read_liberty -corner $corner $lib
-  }
+# one corner a session, as sign-off times it: with several corners loaded, the ports' reference register is
+# chosen once for all of them (the flat run of the layout of commit 9195896, SS and FF in one session, read
+# setup -25.4 ps and hold -29.0 ps where sign-off read -1.5 and -0.66 ps)
+set corner $::env(FLAT_CORNER)
+foreach lib $::env(FLAT_LIBERTY) {
+  read_liberty $lib
 }
 read_verilog $::env(FLAT_TOP_NETLIST)
 read_verilog $::env(FLAT_SLICE_NETLIST)
 link_design koeiachain_nhr
+source $::env(PNR_TIMING_HOOKS)
+timing_like_signoff
 
-# parasitics, one extraction for both corners
-foreach corner {ss ff} {
-  read_spef -corner $corner $::env(FLAT_TOP_SPEF)
-  foreach slice [get_cells u_slice*] {
-    read_spef -corner $corner -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
-  }
+# parasitics, the kit's one extraction
+read_spef $::env(FLAT_TOP_SPEF)
+foreach slice [get_cells u_slice*] {
+  read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
 }
 report_parasitic_annotation -report_unannotated
 
@@ -38,12 +39,9 @@ set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-foreach corner {ss ff} {
-  foreach side {max min} {
-    set base $::env(FLAT_OUT)/$::env(FLAT_MODE)_${corner}_${side}
-    report_checks -path_delay $side -corner $corner -group_path_count 1 -format json > $base.json
-    report_checks -path_delay $side -corner $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 \
-      -format end > $base.end
-    report_checks -path_delay $side -corner $corner -group_path_count 5 -digits 2 > $base.rpt
-  }
+foreach side {max min} {
+  set base $::env(FLAT_OUT)/$::env(FLAT_MODE)_${corner}_${side}
+  report_checks -path_delay $side -group_path_count 1 -format json > $base.json
+  report_checks -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -format end > $base.end
+  report_checks -path_delay $side -group_path_count 5 -digits 2 > $base.rpt
 }
