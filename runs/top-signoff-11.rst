@@ -54,6 +54,7 @@ top's slow session, chosen without parasitics. It now times each corner in a ses
 corner's reference register, chosen on the top's extraction (the same registers as sign-off's at SS), and reads
 -1.9 ps setup and -0.85 ps hold at SS, both on the paths that sign-off reads at -1.5 and -0.63 ps, and -18.1 ps
 hold at FF on the output ``scan_out[0]``, which sign-off passes: the layout tool's timer gives that path 13 ps of
-common-path credit from the reference register where OpenROAD's gives about 70. The same script run in OpenROAD
+common-path credit from the reference register, where sign-off's +36.4 ps on the same path (late reference
+arrival near 500 ps) implies some 70. The same script run in OpenROAD
 (``openroad`` for both sessions) had not ended its first flat session after 30 minutes and was stopped. ``make
 views-koeiachain_nhr`` rewrote the top's hand-off views from this layout on OpenROAD's extraction.

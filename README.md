@@ -48,7 +48,7 @@ top is not signed off. The RTL is frozen at commit fcca7f3 (specification, RTL f
 | no control output unknown after reset (four-state) | none | none, on the final layout netlists of both levels (top: 280 of 280 lookups returned; slice: 32 of 32) | scripts/four_state_sim.py on the layouts of commit 9195896 (runs/top-signoff-11) |
 | scan shift of every chain | all chains flush | top: 40 chains through the slices' netlists, 1,362 shift cycles, 0 wrong bits; slice: 4 chains, 1,340 cycles, 0 wrong | scripts/check_scan_sim.py on the final layout netlists of commit 9195896 (top, runs/top-signoff-11) and 7b66b20 (slice, unchanged) |
 | reset rules (minimum length, first cycle, write slots, random start) | every item | all runs pass | sign-off bench test=reset and test=start, scripts/four_state_sim.py --rtl |
-| flat timing across the hierarchy | no negative slack | -1.9 ps setup and -0.85 ps hold at SS (sign-off -1.5 and -0.63 ps on the same top); -18.1 ps hold at FF on the output scan_out[0], which sign-off passes: the layout tool's timer gives that output path 13 ps of common-path credit from the reference register where OpenROAD's gives about 70 (an OpenROAD session of the whole chip did not end within 30 minutes) | scripts/flat_timing.py, each corner in a session of its own with that corner's reference register, the final top's OpenROAD extraction (9195896, runs/top-signoff-11) |
+| flat timing across the hierarchy | no negative slack | -1.9 ps setup and -0.85 ps hold at SS (sign-off -1.5 and -0.63 ps on the same top); -18.1 ps hold at FF on the output scan_out[0], which sign-off passes: the layout tool's timer gives that output path 13 ps of common-path credit from the reference register, where sign-off's +36 ps on the same path implies some 70 (an OpenROAD session of the whole chip did not end within 30 minutes) | scripts/flat_timing.py, each corner in a session of its own with that corner's reference register, the final top's OpenROAD extraction (9195896, runs/top-signoff-11) |
 
 ## What is closed and what is open
 
