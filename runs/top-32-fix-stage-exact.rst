@@ -11,34 +11,26 @@ to the picosecond (``signoff run --only slack,electrical``).
 Before the fix stage (after its first step, the clock leaves of run top-29): setup -4.3 ps (25 endpoints), hold
 -38.3 ps (603 endpoints, total -2.86 ns).
 
-====  ===========================================================  ==============  ==============
-form  change                                                       setup (ps)      hold (ps)
-====  ===========================================================  ==============  ==============
-1     decisions on exact figures, regular delay cells only,        -2.6 (3)        -7.7 (6)
-      threshold trims after the rounds (first trim rule)
-2     a small delay cell (super-low threshold) as well, at the     -4.3 (25)       -38.3 (603)
-      first pin that takes either kind; a round that loses over
-      3 ps of setup undone however much hold it gains: round 1
-      (-7.7 / -23.2 ps) was undone, and with it every later step
-3     regular cells at any pin of the path before the small       -1.5 (2)        -4.4 (1 at SS,
-      kind; more setup may go for more hold gained; trims that                     2 at TT, 4 at
-      follow the path through the trimmed cell; one more round                     FF)
-      after the trims (undone: hold -6.4 ps)
-4     as 3, with hold buffers taken out of setup misses in        -4.4 (7)        -6.8 (7)
-      every round: 9 in round 1, after which two queue registers
-      read hold -23.2 ps
-5     as 2 in the choice of cells, with the trims and removals     (stopped after
-      of 6                                                         round 3: -7.4 / -8.0)
-6     as 3, trims that allow for the session's ranking of paths    -1.5 (2)        -0.7 (5)
-      (2 ps on setup, 4 ps on hold), hold buffers taken out only
-      in the round after the trims (none could go; the round
-      was undone: setup -3.5, hold -2.6 ps)
-7     as 6, the round after the trims with cells of another       -1.5 (2)        -0.7 (5)
-      drive strength (3: two AND3 up a size, an input buffer
-      down one) and no delay cell; undone at -1.3 / -1.8 ps
-8     as 7, with threshold trims inside that round before it is   -1.5 (2)        -0.7 (5)
-      judged: -0.9 / -1.8 ps after them, undone
-====  ===========================================================  ==============  ==============
+Each form, with the setup and hold slack it ended at (ps, endpoints in brackets):
+
+1. Decisions on exact figures, regular delay cells only, threshold trims after the rounds (first trim rule):
+   setup -2.6 (3), hold -7.7 (6).
+2. A small delay cell (super-low threshold) as well, at the first pin that takes either kind; a round that loses
+   over 3 ps of setup undone however much hold it gains: round 1 (-7.7 / -23.2) was undone, and with it every
+   later step: setup -4.3 (25), hold -38.3 (603).
+3. Regular cells at any pin of the path before the small kind; more setup may go for more hold gained; trims that
+   follow the path through the trimmed cell; one more round after the trims (undone: hold -6.4): setup -1.5 (2),
+   hold -4.4 (1 at SS, 2 at TT, 4 at FF).
+4. As 3, with hold buffers taken out of setup misses in every round (9 in round 1, after which two queue
+   registers read hold -23.2): setup -4.4 (7), hold -6.8 (7).
+5. As 2 in the choice of cells, with the trims and removals of 6: stopped after round 3 at -7.4 / -8.0.
+6. As 3, trims that allow for the session's ranking of paths (2 ps on setup, 4 ps on hold), hold buffers taken
+   out only in the round after the trims (none could go; that round was undone at -3.5 / -2.6): setup -1.5 (2),
+   hold -0.7 (5).
+7. As 6, the round after the trims with cells of another drive strength (3: two AND3 up a size, an input buffer
+   down one) and no delay cell; undone at -1.3 / -1.8: setup -1.5 (2), hold -0.7 (5).
+8. As 7, with threshold trims inside that round before it is judged (-0.9 / -1.8 after them), undone: setup
+   -1.5 (2), hold -0.7 (5).
 
 Forms 6, 7 and 8 end in the same database, byte for byte: the last round of each was undone. Form 8 is the
 committed one (its rounds repeat those of form 3: -4.1 / -19.6 ps after round 1, -5.9 / -5.6 ps after round

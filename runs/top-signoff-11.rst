@@ -33,7 +33,7 @@ port-register skew SS / TT / FF        27.2 / 24.2 / 26.2 ps  27.3 / 24.4 / 26.3
 cell area                              8,352 um2              8,339 um2
 power at TT (sign-off's workload)      735.7 mW               735.6 mW
 IR drop VDD / VSS                      1.49 / 1.50%           1.49 / 1.49%
-timing exceptions (excepted endpoints) 10 (4)                 11 (12)
+exceptions (excepted endpoints)        10 (4)                 11 (12)
 =====================================  =====================  ====================
 
 The new exception is the functional mode's false setup from the scan inputs into the SI pins of the top's chain
