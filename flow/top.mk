@@ -73,7 +73,7 @@ $(eval $(call top_stage,skew,$(TOP_BUILD)/9_route.odb $(TOP_SLICE_LIB_FAST) flow
 TOP_FIX_SETTINGS = FIX_INPUT=10_eco.odb FIX_HOLD_TARGET=$(TOP_FIX_HOLD_TARGET) FIX_ROUNDS=$(TOP_FIX_ROUNDS) \
   ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) SLICE_LIB_TYPICAL=$(TOP_SLICE_LIB_TYPICAL) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
   LIBS_SS="$(LIBS_SS)" LIBS_TT="$(LIBS_TT)" LIBS_FF="$(LIBS_FF)" SHIFT_SDC=$(TOP_SHIFT_SDC)
-$(eval $(call top_stage,fix,$(TOP_BUILD)/10_eco.odb $(TOP_SLICE_LIB_TYPICAL) $(TOP_SLICE_LIB_FAST) flow/top/parasitics.tcl flow/top/extract.tcl flow/top/exact_timing.tcl flow/top/corner_timing.tcl $(TOP_SHIFT_SDC) $(PNR_HOOKS_FILE) $(PNR_TIMING_HOOKS_FILE),$(TOP_FIX_SETTINGS)))
+$(eval $(call top_stage,fix,$(TOP_BUILD)/10_eco.odb $(TOP_SLICE_LIB_TYPICAL) $(TOP_SLICE_LIB_FAST) flow/top/parasitics.tcl flow/top/extract.tcl flow/top/exact_timing.tcl flow/top/corner_timing.tcl flow/top/register_trims.tcl $(TOP_SHIFT_SDC) $(PNR_HOOKS_FILE) $(PNR_TIMING_HOOKS_FILE),$(TOP_FIX_SETTINGS)))
 $(eval $(call top_stage,final,$(TOP_BUILD)/10_fix.odb flow/top/parasitics.tcl flow/top/extract.tcl $(PNR_HOOKS_FILE)))
 
 # $(call top_run,NAME,EXTRA_ENV)
@@ -143,7 +143,7 @@ $(TOP_BUILD)/9_skew.odb: $(TOP_BUILD)/skew.stamp
 # last repairs aimed at named pins: delay cells before hold misses, repeaters on wires over the slew limit
 $(TOP_BUILD)/10_fix.odb: $(TOP_BUILD)/fix.stamp
 	$(call top_run,fix,$(TOP_FIX_SETTINGS))
-	@grep -h '^before\|^after\|^round\|^hold round\|^slew\|^trim\|^fix stage' $(TOP_BUILD)/logs/fix.log
+	@grep -h '^before\|^after\|^round\|^hold round\|^slew\|^trim\|^register trim\|^fix stage' $(TOP_BUILD)/logs/fix.log
 
 # final layout: fill, checks, netlist
 TOP_FINAL := $(TOP_BUILD)/final/$(TOP)

@@ -724,13 +724,18 @@ if {[dict get $::exact_count hold] > 0 || [dict get $::exact_count setup] > 0} {
     lappend trims {*}$::size_trims {*}$::round_trims
   }
 }
+# register trims: the misses left at registers and clock gates move their own capture clock (register_trims.tcl)
+source [file join [file dirname [info script]] register_trims.tcl]
+if {[dict get $::exact_count hold] > 0 || [dict get $::exact_count setup] > 0} {
+  lappend trims {*}[register_trim_pass]
+}
 set file [open $::env(OUT_DIR)/reports/fix_trims.tsv w]
 foreach trim $trims {
   puts $file [join $trim "\t"]
 }
 close $file
 lassign $figures setup hold
-puts "fix stage: $count_hold delay cells, $count_slew repeaters, [llength $trims] threshold trims"
+puts "fix stage: $count_hold delay cells, $count_slew repeaters, [llength $trims] threshold and register trims"
 wiring_check
 
 set reports $::env(OUT_DIR)/reports
