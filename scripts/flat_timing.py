@@ -3,6 +3,7 @@ import argparse
 import json
 import os
 import re
+import shutil
 import signal
 import sys
 
@@ -12,8 +13,8 @@ from power_workloads import Failure, cell_liberty, latest_top_def, run, sram_lib
 USAGE = """flat_timing.py [options]
        flat_timing.py --judge FIGURES
 Times the whole chip flat, the top's netlist with every slice's netlist and parasitics under its instance path, in
-both modes at the slow and the fast corner, each corner in a session of its own with the ports' reference register
-of that corner, and fails on any negative setup or hold slack. --judge reads the
+both modes at the slow and the fast corner, each corner in an OpenSTA session of its own with the ports' reference
+register of that corner, and fails on any negative setup or hold slack. --judge reads the
 figures of an earlier run and judges them again."""
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -38,6 +39,16 @@ def layout_session(script, log, environment, threads, timeout):
     rule = f"flat_run:\n\t$(call pnr_run,{script},{log},{threads})\n"
     return run(["make", "--no-print-directory", "-s", "-f", "tools/tools.mk", "-f", "-", "flat_run"], log + ".make",
                environment, timeout, rule)
+
+
+def sta_session(script, log, environment, threads, timeout):
+    # the whole chip is timed in OpenSTA, the timer that sign-off runs: the layout tool's timer gave the top's
+    # outputs far less common-path credit (on the layout of commit 9195896 it read -18.1 ps of hold at FF on
+    # scan_out[0], where sign-off passes that path by 36 ps), and OpenSTA read the same misses as sign-off
+    if shutil.which("sta") is None:
+        return "sta_not_found"
+    return run(["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit", script], log, environment,
+               timeout)
 
 
 def worst(path):
@@ -146,8 +157,8 @@ def measure(options, item):
             environment.update({f"FLAT_REFERENCE_{clock}": pin for clock, pin in corner_references.items()})
             print(f"timing {mode} flat at {corner}, reference "
                   f"{' '.join(f'{clock}:{pin}' for clock, pin in corner_references.items())}")
-            problem = layout_session(os.path.join(REPOSITORY, "scripts", "flat_timing.tcl"), log, environment,
-                                     options.threads, options.timeout)
+            problem = sta_session(os.path.join(REPOSITORY, "scripts", "flat_timing.tcl"), log, environment,
+                                  options.threads, options.timeout)
             item(problem is None, f"session.{mode}.{corner}", problem or "exit_0", "exit_0")
             if problem:
                 raise Failure(f"flat_session_{mode}_{corner}_{problem},see_{log}")

@@ -1,3 +1,4 @@
+# the whole chip in OpenSTA, the timer that sign-off runs, with every slice's netlist and parasitics in place
 # one corner a session, as sign-off times it: with several corners loaded, the ports' reference register is
 # chosen once for all of them (the flat run of the layout of commit 9195896, SS and FF in one session, read
 # setup -25.4 ps and hold -29.0 ps where sign-off read -1.5 and -0.66 ps)
@@ -8,8 +9,6 @@ foreach lib $::env(FLAT_LIBERTY) {
 read_verilog $::env(FLAT_TOP_NETLIST)
 read_verilog $::env(FLAT_SLICE_NETLIST)
 link_design koeiachain_nhr
-source $::env(PNR_TIMING_HOOKS)
-timing_like_signoff
 
 # parasitics, the kit's one extraction
 read_spef $::env(FLAT_TOP_SPEF)
