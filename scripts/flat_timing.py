@@ -29,9 +29,31 @@ SLICE_LEF = "build/nhr_slice/views/nhr_slice.lef"
 SLICE_SS_VIEW = "build/nhr_slice/views/nhr_slice_SS.lib"
 SLICE_FF_VIEW = "build/nhr_slice/views/nhr_slice_FF.lib"
 
-def liberty(corner):
+# The clock gates' output arcs carry a when condition; with the test enable held at 1 (shift mode) OpenSTA passes no
+# rising edge through them and leaves every register behind a gate untimed, where sign-off times them. The sessions
+# read copies of the sequential libraries without that condition, as the fix stage's timing does.
+GATE_WHEN = re.compile(r'^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$', re.MULTILINE)
+
+
+def liberty(corner, work):
     # the macros have typical views only, which serve both corners
-    return cell_liberty(corner) + sram_liberty()
+    paths = []
+    for path in cell_liberty(corner):
+        if "_SEQ_" not in os.path.basename(path):
+            paths.append(path)
+            continue
+        copy = os.path.join(work, "libs", os.path.basename(path))
+        if not os.path.isfile(copy):
+            with reader.open_text(path) as stream:
+                text, count = GATE_WHEN.subn("", stream.read())
+            if count == 0:
+                raise Failure(f"no_clock_gate_when_condition_in_{os.path.basename(path)}")
+            os.makedirs(os.path.dirname(copy), exist_ok=True)
+            with open(copy + ".part", "w") as stream:
+                stream.write(text)
+            os.replace(copy + ".part", copy)
+        paths.append(copy)
+    return paths + sram_liberty()
 
 
 def layout_session(script, log, environment, threads, timeout):
@@ -48,6 +70,14 @@ def sta_session(script, log, environment, threads, timeout):
     if shutil.which("sta") is None:
         return "sta_not_found"
     return run(["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit", script], log, environment,
+               timeout)
+
+
+def openroad_session(script, log, environment, threads, timeout):
+    # the ports' reference registers are chosen in OpenROAD, as sign-off chooses them, from the top's DEF
+    if shutil.which("openroad") is None:
+        return "openroad_not_found"
+    return run(["openroad", "-no_init", "-no_splash", "-threads", str(threads), "-exit", script], log, environment,
                timeout)
 
 
@@ -114,9 +144,21 @@ def measure(options, item):
     if problem or not os.path.isfile(slice_netlist):
         raise Failure(f"slice_netlist_{problem or 'missing'},see_{log}")
 
+    views = {"ss": options.slice_view, "ff": options.slice_view_fast}
+    # the top's netlist from its layout, and its wires estimated from the placement where it has no extraction
+    log = os.path.join(work, "top_netlist.log")
+    writes = not options.top_spef
+    problem = layout_session(os.path.join(REPOSITORY, "scripts", "flat_top.tcl"), log,
+                             {"FLAT_LEFS": " ".join(lefs), "FLAT_LIBERTY": " ".join(liberty("SS", work)),
+                              "FLAT_SLICE_VIEW": views["ss"], "FLAT_TOP_DEF": top_def, "FLAT_OUT": work,
+                              "FLAT_WRITE_SPEF": top_spef if writes else "", "PLATFORM_DIR": PLATFORM},
+                             options.threads, options.timeout)
+    top_netlist = os.path.join(work, "koeiachain_nhr.v")
+    if problem or not os.path.isfile(top_netlist) or (writes and not os.path.isfile(top_spef)):
+        raise Failure(f"top_netlist_{problem or 'missing'},see_{log}")
+
     figures = {"databases": inputs, "modes": {}}
     netlists = None
-    views = {"ss": options.slice_view, "ff": options.slice_view_fast}
     for mode in MODES:
         sdc = f"constraints/koeiachain_nhr.{mode}.sdc"
         for old in os.listdir(work):
@@ -126,18 +168,16 @@ def measure(options, item):
         flat_logs = {}
         # one corner a session, as sign-off times each corner with its own reference register
         for corner in CORNERS:
-            # the top alone gives its netlist, its estimated parasitics where it has no extraction, and its
-            # reference pins at this corner
-            log = os.path.join(work, f"top_{mode}_{corner}.log")
-            writes = not options.top_spef and mode == MODES[0] and corner == CORNERS[0]
-            problem = layout_session(os.path.join(REPOSITORY, "scripts", "flat_top.tcl"), log,
-                                     {"FLAT_LEFS": " ".join(lefs), "FLAT_LIBERTY": " ".join(liberty(corner.upper())),
-                                      "FLAT_SLICE_VIEW": views[corner], "FLAT_TOP_DEF": top_def,
-                                      "FLAT_OUT": work, "FLAT_SDC": sdc, "FLAT_WRITE_SPEF": top_spef if writes else "",
-                                      "FLAT_READ_SPEF": "" if writes else top_spef,
-                                      "PLATFORM_DIR": PLATFORM}, options.threads, options.timeout)
+            # the top alone, with the slices' view of this corner, gives the ports' reference registers, in
+            # OpenROAD from the top's DEF as sign-off reads it
+            log = os.path.join(work, f"reference_{mode}_{corner}.log")
+            problem = openroad_session(os.path.join(REPOSITORY, "scripts", "flat_reference.tcl"), log,
+                                       {"FLAT_LEFS": " ".join(lefs),
+                                        "FLAT_LIBERTY": " ".join(liberty(corner.upper(), work)),
+                                        "FLAT_SLICE_VIEW": views[corner], "FLAT_TOP_DEF": top_def,
+                                        "FLAT_TOP_SPEF": top_spef, "FLAT_SDC": sdc}, options.threads, options.timeout)
             if problem:
-                raise Failure(f"top_session_{mode}_{corner}_{problem},see_{log}")
+                raise Failure(f"reference_session_{mode}_{corner}_{problem},see_{log}")
             corner_references = {}
             with reader.open_text(log) as stream:
                 for line in stream:
@@ -150,8 +190,8 @@ def measure(options, item):
 
             # the whole chip at this corner
             log = os.path.join(work, f"flat_{mode}_{corner}.log")
-            environment = {"FLAT_LIBERTY": " ".join(liberty(corner.upper())), "FLAT_CORNER": corner,
-                           "FLAT_TOP_NETLIST": os.path.join(work, "koeiachain_nhr.v"),
+            environment = {"FLAT_LIBERTY": " ".join(liberty(corner.upper(), work)), "FLAT_CORNER": corner,
+                           "FLAT_TOP_NETLIST": top_netlist,
                            "FLAT_SLICE_NETLIST": slice_netlist, "FLAT_TOP_SPEF": top_spef,
                            "FLAT_SLICE_SPEF": options.slice_spef, "FLAT_SDC": sdc, "FLAT_OUT": work, "FLAT_MODE": mode}
             environment.update({f"FLAT_REFERENCE_{clock}": pin for clock, pin in corner_references.items()})
