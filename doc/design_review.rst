@@ -129,10 +129,10 @@ named by their ``test`` plusarg.
      - The budgets are referenced to the mean clock arrival at the port registers. The interface
        states the reference edge, and the integration notes give the insertion delay, which the
        chip-level clock balancing must account for. The figures (799 ps at SS from the ``clk`` pin)
-       come from run top-signoff-11, in which every port register lies within 33 ps of that edge at
+       come from run top-signoff-12, in which every port register lies within 33 ps of that edge at
        every corner.
      - sign-off port budget and port register skew checks (``sdc``, ``clocks``) at both levels,
-       flat timing run
+       flat timing run (``scripts/flat_timing.py``, run top-signoff-12: no negative slack)
    * - L1
      - The plan's slice arrangement, with the two macros of each list pair facing one channel, did
        not route. The channel between columns 4 and 5 faced 812 macro pins whose nets needed 857

@@ -62,8 +62,8 @@ FF          465 ps                            26 ps
 =========== ================================= =====================================
 
 The figures are the mean clock arrival at the port registers and their largest distance from it, as
-the whole sign-off run top-signoff-11 measured them on the routed top (commit 9195896; 27.3, 24.4 and
-26.3 ps). Every one of the 6,850 port registers lies within the limit of 33 ps of the mean at every corner.
+the whole sign-off run top-signoff-12 measured them on the routed top (commit e6f8c31; 27.3, 24.4 and
+26.3 ps). Every one of the 6,846 port registers lies within the limit of 33 ps of the mean at every corner.
 
 Hand-off views
 ==============
@@ -122,7 +122,7 @@ Supplies and power
 VDD and VSS bumps alternate on a 50 um pitch over the whole outline on M9. M8 and M9 carry power
 only. The static drop limit is 3% per rail at 1.25 times full-load power, shared between the top
 and the slices. At full load the top drops 1.49% (VDD) and 1.49% (VSS) and a slice 0.47% and 0.44%
-(runs top-signoff-11 and slice-signoff-08); at 1.25 times full load the two levels sum to 2.44% and 2.42%.
+(runs top-signoff-12 and slice-signoff-08); at 1.25 times full load the two levels sum to 2.44% and 2.42%.
 
 =============== ============================= =================================================
 Workload        Standard cells, typical       With the SRAMs by the specification's figures
@@ -133,12 +133,12 @@ idle            9.4 mW (3.4% of full load)    about 30 mW
 =============== ============================= =================================================
 
 These figures come from ``scripts/power_workloads.py --jobs 3`` at TT on the final layouts of commit
-9195896 (run top-signoff-11; the top's parasitics from OpenROAD's extraction) and of run slice-21, both levels
+e6f8c31 (run top-signoff-12; the top's parasitics from OpenROAD's extraction) and of run slice-21, both levels
 with their extracted parasitics, each over a window of four
 128-cycle frames that ends the bench's full-load window, the last traffic of the 25% load run and the end
 of the idle run. The top's own cells take 61.0 mW at full load and 6.5 mW idle. The SRAMs have
 typical-only views, so every figure that includes them is an estimate. The sign-off command's own power
-check reads 735.6 mW in all at TT over the full-load window (run top-signoff-11). At 25% load no macro is
+check reads 735.6 mW in all at TT over the full-load window (run top-signoff-12). At 25% load no macro is
 enabled in a cycle that neither reads nor writes it (``make ce-check``).
 
 Port-0 write pacing
@@ -169,7 +169,7 @@ Scan
 
 The block has 40 scan chains, shifted by ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1: 8 in
 the top of 1,201 to 1,234 flops and 4 in each slice of 1,211 or 1,212 flops. A flush of every chain
-takes 1,362 shift cycles (``scripts/check_scan_sim.py`` on the final netlists of commit 9195896). The chain numbering
+takes 1,362 shift cycles (``scripts/check_scan_sim.py`` on the final netlists of commit e6f8c31). The chain numbering
 is given in the *Koeiachain-NHR interface*, section Top-level ports.
 
 Status and open items
@@ -177,11 +177,10 @@ Status and open items
 
 The slice (``nhr_slice``) is signed off: its whole sign-off run gives SIGNOFF PASS on the layout of run
 slice-21 with the abstract of commit 78c862d (run slice-signoff-08). The top (``koeiachain_nhr``) is not
-signed off; its last whole run is top-signoff-11 (commit 9195896). Each open item stands in
+signed off; its last whole run is top-signoff-12 (commit e6f8c31), SIGNOFF OPEN: it meets setup and
+hold at SS, TT and FF in both modes (setup +0.65 ps, hold +0.013 ps at the least). Each open item stands in
 ``signoff/pending`` with its figure and cause:
 
-* setup at SS, -1.5 ps on 2 endpoints (TT and FF pass), and hold, -0.63 ps at SS, -0.15 ps at TT and
-  -0.66 ps at FF, all on ingress inputs into the control registers of queues 2 and 7;
 * the die area of 243,982 um2 against the goal of 208,700 um2, with the slice at 28.7% utilization
   against 66%;
 * no instance halos around the slice's SRAM macros in the delivered DEF (placement regions keep cells

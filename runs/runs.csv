@@ -96,3 +96,5 @@ top-30-exact-timing,2026-12-25,koeiachain_nhr,fix (threshold trims by hand on th
 top-31-scan-exception-from-placement,2026-12-25,koeiachain_nhr,ECO (scan inputs' setup exception read from placement on; not kept),-114.8,-27641,-27.3,,,,uncommitted
 top-32-fix-stage-exact,2026-12-25,koeiachain_nhr,fix (decisions on sign-off's figures; threshold trims; form 6),-1.5,-1.6,-0.7,,0,,9195896
 top-signoff-11,2026-12-25,koeiachain_nhr,sign-off (whole run),-1.5,,-0.66,,0,8339,9195896
+top-33-register-trims,2026-12-25,koeiachain_nhr,fix (register trims after the threshold trims: own clock delay cells and register thresholds; figures per corner as sign-off times them),0.65,0,0.013,,0,,e6f8c31
+top-signoff-12,2026-12-25,koeiachain_nhr,sign-off (whole run; SIGNOFF OPEN: goals only),0.65,,0.013,,0,8339,e6f8c31

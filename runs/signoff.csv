@@ -8,11 +8,11 @@ koeiachain_nhr,core_area_um2,243699
 koeiachain_nhr,die_area_um2,243982
 koeiachain_nhr,excepted_endpoints,12
 koeiachain_nhr,exceptions,11
-koeiachain_nhr,hold_slack_ns,-0.000658
+koeiachain_nhr,hold_slack_ns,1.3e-05
 koeiachain_nhr,max_delays_ns,3.333
 koeiachain_nhr,period_ns,0.6667
-koeiachain_nhr,power_mw,735.634
-koeiachain_nhr,setup_slack_ns,-0.001534
+koeiachain_nhr,power_mw,735.633
+koeiachain_nhr,setup_slack_ns,0.000652
 koeiachain_nhr,synth_cells,22758
 koeiachain_nhr,timed_endpoints,53576
 koeiachain_nhr,wire_length_um,1.31025e+06

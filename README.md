@@ -14,13 +14,12 @@ tables in 13 SRAM macros, resolves one lookup per cycle in a fixed 9-cycle pipel
 merged to GDS at full size (8 slices of 13 macros). The slice's whole sign-off run (slice-signoff-08, the
 layout of run slice-21 with the abstract of commit 78c862d) gives SIGNOFF PASS: setup +2.9 ps at SS, hold
 +3.3 ps at FF, IR drop 0.47%, and so does its release run (`signoff run --release`, same layout). The top's
-whole run (top-signoff-11, commit 9195896) passes 27 checks, among them LVS, DRC, equivalence, gate
-simulation, IR drop (1.49% and 1.49%), power, mutants, the check of the signed-off partition, the slew limit
-(no pin over) and the port-register skew at every corner (27.3, 24.4 and 26.3 ps against 33.3 ps). It misses
-setup at SS by 1.5 ps (2 endpoints) and hold by 0.66 ps at the most (ingress inputs into one queue's control
-registers), and its die-area goal; its record check fails until `runs/signoff.csv` takes this run's figures,
-which it now does. Every miss stands in `signoff/pending` with its figure and cause. Release 1.0 is not made: the
-top is not signed off. The RTL is frozen at commit fcca7f3 (specification, RTL freeze).
+whole run (top-signoff-12, commit e6f8c31) gives SIGNOFF OPEN: 29 checks pass, among them slack in both modes
+at SS, TT and FF (setup +0.65 ps, hold +0.013 ps at the least), LVS, DRC, equivalence, gate simulation, IR drop
+(1.49% and 1.49%), power, mutants, the check of the signed-off partition, the slew limit and the port-register
+skew at every corner (27.3, 24.4 and 26.3 ps against 33.3 ps), and the record of its figures. The one open
+check is the die-area goal, which stands in `signoff/pending` with its figure and cause. Release 1.0 is not
+made: the top is not signed off. The RTL is frozen at commit fcca7f3 (specification, RTL freeze).
 
 ## Targets and measured results
 
@@ -31,24 +30,24 @@ top is not signed off. The RTL is frozen at commit fcca7f3 (specification, RTL f
 | placed setup WNS at SS, slice | no worse than -33 ps | +47.6 ps | runs/slice-21 (26f8fb7) |
 | placed setup WNS at SS, top | no worse than -33 ps | -36.2 ps, missed by 3 ps (the flow's placed timing, ideal clocks; total -0.18 ns) | runs/top-24 (placement of commit 89d92eb, unchanged in 4ef6667) |
 | routed setup / hold at SS and FF, slice | no negative slack | +2.9 ps / +3.3 ps (sign-off) | runs/slice-signoff-08 (layout of slice-21, abstract of 78c862d) |
-| routed setup / hold, top | no negative slack | -1.5 ps at SS (2 endpoints; TT and FF pass) / -0.63 ps at SS, -0.14 ps at TT, -0.66 ps at FF (sign-off) | runs/top-signoff-11 (9195896) |
+| routed setup / hold, top | no negative slack | +0.65 ps at SS (TT and FF from +88.8 ps) / +0.23 ps at SS, +0.30 ps at TT, +0.013 ps at FF, in both modes (sign-off) | runs/top-signoff-12 (e6f8c31) |
 | router violations, DRC and LVS, slice | none | 0 markers; drc and lvs pass | runs/slice-signoff-08 |
-| router violations, DRC and LVS, top | none | 0 router violations; drc and lvs pass | runs/top-signoff-11 (9195896) |
+| router violations, DRC and LVS, top | none | 0 router violations; drc and lvs pass | runs/top-signoff-12 (e6f8c31) |
 | whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (28 checks), and PASS with `--release` | runs/slice-signoff-08 |
-| whole sign-off, top | SIGNOFF PASS | FAIL: 27 checks pass, levels, drc, lvs, electrical and clocks among them; slack and goals open under pending rows; record failed on the figures of the previous run, since replaced in runs/signoff.csv | runs/top-signoff-11 (9195896) |
+| whole sign-off, top | SIGNOFF PASS | OPEN: 29 checks pass, slack, clocks, electrical, levels, drc, lvs and record among them; only goals (the die area) is open, under its pending row | runs/top-signoff-12 (e6f8c31) |
 | partition utilization at RTL freeze | 66% | 28.7% (missed after three attempts, see doc/design_review.rst row L2) | runs slice-03, slice-10, slice-17 |
 | top die area (goal) | at most 208,700 um2 | 243,982 um2 (outlines below 153.1 x 169.6 um did not route in detail) | runs/slice-18 |
 | SLVT share | at most 25% of cells | slice 8.3%, top 0.8% | scripts/check_vt.py on the routed slice and placed top (4ef6667) |
 | flops behind clock gates | at least 95% | slice 99.94%, top 98.16% | scripts/check_gating.py on the synthesized netlists (4ef6667) |
 | SRAM enabled only in a cycle that reads or writes it | always | 0 violations and 0 missed enables in every cycle of 5 bench runs; at 25% load 26,242 enabled macro-cycles in 1,792 traffic cycles of 8 slices | `make ce-check` (tests/ce_monitor_tb.sv) |
-| idle standard-cell power | at most 15% of full load | 3.4% (9.4 mW of 274.0 mW; 681.0 mW at full load with the SRAMs by the specification's figures) | scripts/power_workloads.py --jobs 3 at TT on the final layouts of commit 9195896 (top, OpenROAD extraction) and of run slice-21, both levels extracted (runs/top-signoff-11) |
+| idle standard-cell power | at most 15% of full load | 3.4% (9.4 mW of 274.0 mW; 681.0 mW at full load with the SRAMs by the specification's figures) | scripts/power_workloads.py --jobs 3 at TT on the final layouts of commit e6f8c31 (top, OpenROAD extraction) and of run slice-21, both levels extracted (runs/top-signoff-12) |
 | 25% load standard-cell power | at most 40% of full load | 30.4% (83.4 mW) | as above |
-| static IR drop at full load (sign-off's split) | top 1.8%, slice 0.6% | top 1.49% (VDD), 1.49% (VSS); slice 0.47% (VDD), 0.44% (VSS) | runs/top-signoff-11, runs/slice-signoff-08 |
-| static IR drop at 1.25 x full load, both levels summed | at most 3% per rail | VDD 2.44% (top 1.86% + slice 0.58%), VSS 2.42% (1.88% + 0.54%), scaled from sign-off's node voltages | scripts/ir_map.py --signoff-top/--signoff-slice on runs top-signoff-11 and slice-signoff-08; maps in doc/images/ir_*.png |
-| no control output unknown after reset (four-state) | none | none, on the final layout netlists of both levels (top: 280 of 280 lookups returned; slice: 32 of 32) | scripts/four_state_sim.py on the layouts of commit 9195896 (runs/top-signoff-11) |
-| scan shift of every chain | all chains flush | top: 40 chains through the slices' netlists, 1,362 shift cycles, 0 wrong bits; slice: 4 chains, 1,340 cycles, 0 wrong | scripts/check_scan_sim.py on the final layout netlists of commit 9195896 (top, runs/top-signoff-11) and 7b66b20 (slice, unchanged) |
+| static IR drop at full load (sign-off's split) | top 1.8%, slice 0.6% | top 1.49% (VDD), 1.49% (VSS); slice 0.47% (VDD), 0.44% (VSS) | runs/top-signoff-12, runs/slice-signoff-08 |
+| static IR drop at 1.25 x full load, both levels summed | at most 3% per rail | VDD 2.44% (top 1.86% + slice 0.58%), VSS 2.42% (1.88% + 0.54%), scaled from sign-off's node voltages | scripts/ir_map.py --signoff-top/--signoff-slice on runs top-signoff-12 and slice-signoff-08; maps in doc/images/ir_*.png |
+| no control output unknown after reset (four-state) | none | none, on the final layout netlists of both levels (top: 280 of 280 lookups returned; slice: 32 of 32) | scripts/four_state_sim.py on the layouts of commit e6f8c31 (runs/top-signoff-12) |
+| scan shift of every chain | all chains flush | top: 40 chains through the slices' netlists, 1,362 shift cycles, 0 wrong bits; slice: 4 chains, 1,340 cycles, 0 wrong | scripts/check_scan_sim.py on the final layout netlists of commit e6f8c31 (top, runs/top-signoff-12) and 7b66b20 (slice, unchanged) |
 | reset rules (minimum length, first cycle, write slots, random start) | every item | all runs pass | sign-off bench test=reset and test=start, scripts/four_state_sim.py --rtl |
-| flat timing across the hierarchy | no negative slack | -1.9 ps setup and -0.85 ps hold at SS (sign-off -1.5 and -0.63 ps on the same top); -18.1 ps hold at FF on the output scan_out[0], which sign-off passes: the layout tool's timer gives that output path 13 ps of common-path credit from the reference register, where sign-off's +36 ps on the same path implies some 70 (an OpenROAD session of the whole chip did not end within 30 minutes) | scripts/flat_timing.py, each corner in a session of its own with that corner's reference register, the final top's OpenROAD extraction (9195896, runs/top-signoff-11) |
+| flat timing across the hierarchy | no negative slack | none: setup +0.65 ps and hold +0.23 ps at SS, hold +0.013 ps at FF, in both modes, the figures of sign-off's top-level run | scripts/flat_timing.py: the whole chip in OpenSTA with every slice's netlist and parasitics, each corner and mode in a session of its own with the reference register that OpenROAD chooses from the top's DEF, the final top's OpenROAD extraction (e6f8c31, runs/top-signoff-12) |
 
 ## What is closed and what is open
 
@@ -59,24 +58,28 @@ equivalence of both levels' netlists with the RTL, the slice placed within the p
 slice as a whole (SIGNOFF PASS), the hand-off views of both levels (`make views`: GDS, LEF, Liberty at SS,
 TT and FF, netlist, SPEF and the SDC of each mode), and at the top its IR drop, its DRC at the slices'
 edges (the slice abstract now shows the slice's own wires in its edge bands), the balance of its scan
-chains, its slew limit and its port-register skew at every corner (run top-signoff-11). The six slice mutants that the sign-off bench misses are listed in runs/slice-signoff-07; the
+chains, its slew limit and its port-register skew at every corner (run top-signoff-12). The six slice mutants that the sign-off bench misses are listed in runs/slice-signoff-07; the
 project's own monitors (`make ce-check`, `make gate-check`) catch five of them, and mutant 103 is caught by
 nothing (runs/slice-bench-mutants.rst).
 
+Closed at the top in its last whole run (top-signoff-12): setup and hold at every corner in both modes. The
+top's timing moved from -221 ps to -29 ps with clock trunks split at the mux and balanced in a stage of their
+own (runs top-23 and top-24), to -3.8 ps with three stages after routing (runs top-27 and top-29: a skew stage
+for the ports' registers, the ECO stage on setup alone, and a fix stage for hold and slew), to -1.5 / -0.66 ps
+once the fix stage took its decisions on sign-off's own figures: each corner and mode timed in an OpenROAD
+session of its own, equal to sign-off endpoint for endpoint (runs top-30 and top-32), and ending with threshold
+trims that need no new wire; and to +0.65 / +0.013 ps with register trims as its last step (run top-33): where a
+miss is left at a register or a clock gate, its own clock delay cells and the register itself take other cells
+of the same footprint (a faster threshold, or the hold buffer of the small buffer's size), which moves its
+capture clock within the window between its hold and its setup slack and changes no wire. In functional mode,
+setup from the scan inputs into SI pins is a false path (scan_en is 0 there; `scripts/check_scan_deselect.py`
+proves it on the layout), which mended the hold of the chain heads at FF (-23.3 ps), out of reach of any delay
+cell while that setup was timed.
+
 Open: the top's placed timing, 3 ps outside its target of -33 ps (-36.2 ps, run top-24). Open and listed in
-`signoff/pending`: the top's setup at SS (-1.5 ps, 2 endpoints) and hold (-0.66 ps at the most), all on
-ingress inputs into the control registers of queues 2 and 7, whose paths share gates with setup-critical ones
-so that each has a window of a few ps between its hold and its setup slack; the 66% partition utilization and
-with it the top's die goal; and keep-outs around the slice's SRAM macros (hard halos pass the floorplan check
-but stop the slice's detailed route). The top's timing moved from -221 ps to -29 ps with clock trunks split at
-the mux and balanced in a stage of their own (runs top-23 and top-24), to -3.8 ps with three stages after
-routing (runs top-27 and top-29: a skew stage for the ports' registers, the ECO stage on setup alone, and a fix
-stage for hold and slew), and to -1.5 / -0.66 ps once the fix stage took its decisions on sign-off's own
-figures: each corner and mode timed in an OpenROAD session of its own, equal to sign-off endpoint for endpoint,
-where the stage's three-corner session had read port paths up to 6 ps off (run top-30), and ending with
-threshold trims that need no new wire (run top-32). In functional mode, setup from the scan inputs into SI pins
-is a false path (scan_en is 0 there; `scripts/check_scan_deselect.py` proves it on the layout), which mended
-the hold of the chain heads at FF (-23.3 ps), out of reach of any delay cell while that setup was timed.
+`signoff/pending`: the 66% partition utilization and with it the top's die goal; keep-outs around the slice's
+SRAM macros (hard halos pass the floorplan check but stop the slice's detailed route); and the routed stage's
+slack in the flow's own view (-44 / -26 ps before the ECO, skew and fix stages, run top-24).
 
 ## Layout of the repository
 
@@ -98,8 +101,8 @@ the hold of the chain heads at FF (-23.3 ps), out of reach of any delay cell whi
 ## Building and testing
 
 The installed sign-off command `signoff` is a tool this project needs, with the synthesis, layout,
-simulation and equivalence tools named in `tools/README.rst`, OpenROAD, Verilator, KLayout and
-Python 3. `build/` is a link to a folder under `/var/cache`, made by hand and not committed.
+simulation and equivalence tools named in `tools/README.rst`, OpenROAD, OpenSTA (`sta`, for the
+flat timing of the whole chip), Verilator, KLayout and Python 3. `build/` is a link to a folder under `/var/cache`, made by hand and not committed.
 
 The test command, which CI runs:
 
