@@ -31,6 +31,10 @@ clock pin) and the register itself:
   those cells' outputs lie on the spine, so the wires stay connected);
 - the register or clock gate in another threshold.
 
+The platform keeps the hold buffers out of synthesis and repair (its dont-use list bars the ``*xp*`` cells, and
+the flow's stages keep that list); the step names them itself, as cells of the kit's libraries with layouts and
+views at every threshold, and the layout checks of run top-signoff-12 (drc, lvs) pass with them.
+
 Each set is judged on every tracked endpoint that it moves (the register's inputs, the endpoints behind its
 outputs, and for a clock gate the registers behind it and theirs): the estimate of each is its exact slack moved
 by the session's slack, and for a path the register launches by no more than the session's path through the
