@@ -178,7 +178,8 @@ Status and open items
 The slice (``nhr_slice``) is signed off: its whole sign-off run gives SIGNOFF PASS on the layout of run
 slice-21 with the abstract of commit 78c862d (run slice-signoff-08). The top (``koeiachain_nhr``) is not
 signed off; its last whole run is top-signoff-12 (commit e6f8c31), SIGNOFF OPEN: it meets setup and
-hold at SS, TT and FF in both modes (setup +0.65 ps, hold +0.013 ps at the least). Each open item stands in
+hold at SS, TT and FF in both modes (setup +0.65 ps, hold +0.013 ps at the least), and its release run fails on
+the die-area goal alone. Each open item stands in
 ``signoff/pending`` with its figure and cause:
 
 * the die area of 243,982 um2 against the goal of 208,700 um2, with the slice at 28.7% utilization

@@ -98,3 +98,4 @@ top-32-fix-stage-exact,2026-12-25,koeiachain_nhr,fix (decisions on sign-off's fi
 top-signoff-11,2026-12-25,koeiachain_nhr,sign-off (whole run),-1.5,,-0.66,,0,8339,9195896
 top-33-register-trims,2026-12-25,koeiachain_nhr,fix (register trims after the threshold trims: own clock delay cells and register thresholds; figures per corner as sign-off times them),0.65,0,0.013,,0,,e6f8c31
 top-signoff-12,2026-12-25,koeiachain_nhr,sign-off (whole run; SIGNOFF OPEN: goals only),0.65,,0.013,,0,8339,e6f8c31
+top-release-01,2026-12-25,koeiachain_nhr,sign-off release run (SIGNOFF FAIL: the die-area goal alone),0.65,,0.013,,0,8339,e6f8c31

@@ -64,3 +64,11 @@ layout tool's session had chosen (``gen_port[13].u_queue.entry0[14]`` at SS, whe
 ``u_result_port0.out_data[468]``) read -2.9 ps setup and -3.4 ps hold at SS, and with sign-off's choice read
 sign-off's figures exactly; and shift mode, read with the libraries as shipped, left the registers behind the
 clock gates out of the mean and read -3.1 ps of hold at FF.
+
+Release run
+-----------
+
+``signoff run signoff/koeiachain_nhr.toml --release --out build/signoff/koeiachain_nhr-release`` on the same
+layout and commit (2c05dcc, records only since e6f8c31), about 21 minutes: **SIGNOFF FAIL**, 29 checks passed,
+``goals`` failed on the die-area goal alone (2.4398e+05 um2, at most 2.087e+05), which a release run may not leave
+open; ``frozen``, ``antenna``, ``rebuilt`` and ``faults`` had nothing to judge. Release 1.0 is therefore not made.

@@ -18,8 +18,9 @@ whole run (top-signoff-12, commit e6f8c31) gives SIGNOFF OPEN: 29 checks pass, a
 at SS, TT and FF (setup +0.65 ps, hold +0.013 ps at the least), LVS, DRC, equivalence, gate simulation, IR drop
 (1.49% and 1.49%), power, mutants, the check of the signed-off partition, the slew limit and the port-register
 skew at every corner (27.3, 24.4 and 26.3 ps against 33.3 ps), and the record of its figures. The one open
-check is the die-area goal, which stands in `signoff/pending` with its figure and cause. Release 1.0 is not
-made: the top is not signed off. The RTL is frozen at commit fcca7f3 (specification, RTL freeze).
+check is the die-area goal, which stands in `signoff/pending` with its figure and cause; the top's release run
+(`signoff run --release`, same layout) fails on that goal alone. Release 1.0 is not made: the top is not signed
+off. The RTL is frozen at commit fcca7f3 (specification, RTL freeze).
 
 ## Targets and measured results
 
