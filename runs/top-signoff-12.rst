@@ -60,7 +60,7 @@ layout of 9195896, had read -18.1 ps of hold at FF on ``scan_out[0]``, which sig
 an output path little common-path credit from the reference register); OpenSTA on the same layout read the four
 FF hold misses of functional mode that sign-off read, each within 0.05 ps, and a fifth endpoint at 0.00 ps that
 sign-off passed by 0.03 ps. On this layout, OpenSTA with the reference register that the
-layout tool's session had chosen (``gen_port[13].u_queue.entry0[14]`` at SS, where sign-off's helper chose
+layout tool's session had chosen (``gen_port[13].u_queue.entry0[14]`` at SS, where sign-off chose
 ``u_result_port0.out_data[468]``) read -2.9 ps setup and -3.4 ps hold at SS, and with sign-off's choice read
 sign-off's figures exactly; and shift mode, read with the libraries as shipped, left the registers behind the
 clock gates out of the mean and read -3.1 ps of hold at FF.

@@ -1,6 +1,6 @@
 # the ports' reference register of one corner and mode, chosen as sign-off chooses it: the top alone in OpenROAD,
 # from its DEF and its parasitics, with the slices as their view of that corner; the register nearest the mean
-# clock arrival, the slices' own registers left out as the constraints' helper leaves out a block's pins
+# clock arrival, where the constraints' at_mean_arrival leaves out a hard block's pins as it does in sign-off
 # (on the layout of commit e6f8c31 the layout tool's session, and OpenSTA without the layout, chose other
 # registers at SS, and the whole chip's port paths then read about 3.5 ps worse than sign-off read them)
 foreach lef $::env(FLAT_LEFS) {
