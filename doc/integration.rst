@@ -184,7 +184,9 @@ the die-area goal alone. Each open item stands in
 
 * the die area of 243,982 um2 against the goal of 208,700 um2, with the slice at 28.7% utilization
   against 66%;
-* no instance halos around the slice's SRAM macros in the delivered DEF (placement regions keep cells
-  off them).
+* no instance halos or blockages around the slice's SRAM macros in the delivered DEF: the floorplan has
+  no rows within 0.5 um of a macro and no cell stands there, but the keep-outs written into the DEF led to
+  layouts that left router violations (runs slice-21 and slice-22). An ECO inside the slice must keep
+  0.5 um from the macros by itself.
 
 The SRAM macros have typical-only timing views, so every path through them is an estimate at SS and FF.

@@ -99,3 +99,4 @@ top-signoff-11,2026-12-25,koeiachain_nhr,sign-off (whole run),-1.5,,-0.66,,0,833
 top-33-register-trims,2026-12-25,koeiachain_nhr,fix (register trims after the threshold trims: own clock delay cells and register thresholds; figures per corner as sign-off times them),0.65,0,0.013,,0,,e6f8c31
 top-signoff-12,2026-12-25,koeiachain_nhr,sign-off (whole run; SIGNOFF OPEN: goals only),0.65,,0.013,,0,8339,e6f8c31
 top-release-01,2026-12-25,koeiachain_nhr,sign-off release run (SIGNOFF FAIL: the die-area goal alone),0.65,,0.013,,0,8339,e6f8c31
+slice-22-keepout-blockages,2026-12-25,nhr_slice,final (keep-out rings of placement blockage after placement; not kept),5.1,0,10.1,,6,,uncommitted

@@ -79,7 +79,9 @@ cell while that setup was timed.
 
 Open: the top's placed timing, 3 ps outside its target of -33 ps (-36.2 ps, run top-24). Open and listed in
 `signoff/pending`: the 66% partition utilization and with it the top's die goal; keep-outs around the slice's
-SRAM macros (hard halos pass the floorplan check but stop the slice's detailed route); and the routed stage's
+SRAM macros (hard halos, or rings of placement blockage where no rows lie, pass the floorplan check, but the
+layouts they lead to leave router violations at three crowded places of the slice, runs slice-21 and slice-22;
+no cell stands within 0.5 um of a macro in the delivered slice); and the routed stage's
 slack in the flow's own view (-44 / -26 ps before the ECO, skew and fix stages, run top-24).
 
 ## Layout of the repository
