@@ -71,8 +71,9 @@ once the fix stage took its decisions on sign-off's own figures: each corner and
 session of its own, equal to sign-off endpoint for endpoint (runs top-30 and top-32), and ending with threshold
 trims that need no new wire; and to +0.65 / +0.013 ps with register trims as its last step (run top-33): where a
 miss is left at a register or a clock gate, its own clock delay cells and the register itself take other cells
-of the same footprint (a faster threshold, or the hold buffer of the small buffer's size), which moves its
-capture clock within the window between its hold and its setup slack and changes no wire. In functional mode,
+of the same footprint (another threshold, or for a clock delay cell the hold buffer of its size), which moves
+its capture clock within the window between its hold and its setup slack and changes no wire. The hold margin
+left is thin: +0.013 ps at FF, at a scan input that no trim touched. In functional mode,
 setup from the scan inputs into SI pins is a false path (scan_en is 0 there; `scripts/check_scan_deselect.py`
 proves it on the layout), which mended the hold of the chain heads at FF (-23.3 ps), out of reach of any delay
 cell while that setup was timed.
@@ -83,6 +84,14 @@ SRAM macros (hard halos, or rings of placement blockage where no rows lie, pass 
 layouts they lead to leave router violations at three crowded places of the slice, runs slice-21 and slice-22;
 no cell stands within 0.5 um of a macro in the delivered slice); and the routed stage's
 slack in the flow's own view (-44 / -26 ps before the ECO, skew and fix stages, run top-24).
+
+Known weaknesses: the top meets timing by thin margins (setup +0.65 ps at SS, hold +0.013 ps at FF), so any
+change to its layout must run the fix stage again; the fix stage's trims decide on its session's estimates and
+only the exact figures keep them, and its register trims put two hold buffers (`HB2xp67`, which the platform
+keeps out of synthesis and repair) into the clock tree (run top-33); the ECO stage's repair still works on the
+layout tool's extraction, which reads the register trunks about 5% lighter than sign-off's; the slice's detailed
+route closes at three crowded places only for the layout of run slice-21 (runs slice-21 and slice-22); the SRAM
+macros have typical-only timing views, so every path through them at SS and FF is an estimate.
 
 ## Layout of the repository
 
