@@ -13,20 +13,21 @@ from power_workloads import Failure, cell_liberty, latest_top_def, run, sram_lib
 USAGE = """flat_timing.py [options]
        flat_timing.py --judge FIGURES
 Times the whole chip flat, the top's netlist with every slice's netlist and parasitics under its instance path, in
-both modes at the slow and the fast corner, each corner in an OpenSTA session of its own with the ports' reference
+both modes at the slow, typical and fast corners, each corner in an OpenSTA session of its own with the ports' reference
 register of that corner, and fails on any negative setup or hold slack. --judge reads the
 figures of an earlier run and judges them again."""
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 MODES = ("func", "shift")
-CORNERS = ("ss", "ff")
+CORNERS = ("ss", "tt", "ff")
 CHECKS = {"max": "setup", "min": "hold"}
 
 SLICE_DEF = "build/nhr_slice/final/nhr_slice.def"
 SLICE_SPEF = "build/nhr_slice/views/nhr_slice.spef"
 SLICE_LEF = "build/nhr_slice/views/nhr_slice.lef"
 SLICE_SS_VIEW = "build/nhr_slice/views/nhr_slice_SS.lib"
+SLICE_TT_VIEW = "build/nhr_slice/views/nhr_slice_TT.lib"
 SLICE_FF_VIEW = "build/nhr_slice/views/nhr_slice_FF.lib"
 
 # The clock gates' output arcs carry a when condition; with the test enable held at 1 (shift mode) OpenSTA passes no
@@ -125,7 +126,7 @@ def measure(options, item):
     top_def = options.top_def or latest_top_def()
     inputs = {"top_def": top_def, "top_spef": options.top_spef or "", "slice_def": options.slice_def,
               "slice_spef": options.slice_spef, "slice_lef": options.slice_lef, "slice_view": options.slice_view,
-              "slice_view_fast": options.slice_view_fast}
+              "slice_view_typical": options.slice_view_typical, "slice_view_fast": options.slice_view_fast}
     for path in inputs.values():
         if path and not os.path.isfile(os.path.join(REPOSITORY, path)):
             raise reader.ReadError(f"{path}: no such file")
@@ -144,7 +145,7 @@ def measure(options, item):
     if problem or not os.path.isfile(slice_netlist):
         raise Failure(f"slice_netlist_{problem or 'missing'},see_{log}")
 
-    views = {"ss": options.slice_view, "ff": options.slice_view_fast}
+    views = {"ss": options.slice_view, "tt": options.slice_view_typical, "ff": options.slice_view_fast}
     # the top's netlist from its layout, and its wires estimated from the placement where it has no extraction
     log = os.path.join(work, "top_netlist.log")
     writes = not options.top_spef
@@ -246,7 +247,11 @@ def judge(figures, item):
              (f",first_{entry['unannotated_pins'][0]}" if entry["unannotated_pins"] else ""), "0")
         for corner in CORNERS:
             for check in CHECKS.values():
-                result = entry[f"{corner}_{check}"]
+                # a corner that the figures lack fails
+                result = entry.get(f"{corner}_{check}")
+                if result is None:
+                    item(False, f"slack.{mode}.{corner}.{check}", "missing", "0ps")
+                    continue
                 print(f"FIGURE {mode}.{corner}.{check}.violating_endpoints {result['violations']}")
                 item(result["slack_ps"] >= 0, f"slack.{mode}.{corner}.{check}",
                      f"{result['slack_ps']:.2f}ps,{result['endpoint']}", "0ps")
@@ -261,6 +266,7 @@ def main(arguments):
     parser.add_argument("--slice-spef", default=SLICE_SPEF)
     parser.add_argument("--slice-lef", default=SLICE_LEF)
     parser.add_argument("--slice-view", default=SLICE_SS_VIEW)
+    parser.add_argument("--slice-view-typical", default=SLICE_TT_VIEW)
     parser.add_argument("--slice-view-fast", default=SLICE_FF_VIEW)
     parser.add_argument("--work", default=os.path.join(REPOSITORY, "build", "flat"))
     parser.add_argument("--threads", type=int, default=2)

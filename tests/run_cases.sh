@@ -62,6 +62,8 @@ expect_failure "load25_rate idle_share.chip load25_share.chip activity.idle.u_sl
 expect_failure "ir.top.VDD ir.slice.VSS" scripts/ir_map.py --judge $cases/ir_bad_figures.json
 expect_failure "read" scripts/ir_map.py --power $cases/absent.json --work build/cases/ir
 expect_failure "slack.func.ff.hold parasitics.shift" scripts/flat_timing.py --judge $cases/flat_bad_figures.json
+# figures that lack a corner (these hold SS and FF only) fail at that corner
+expect_failure "slack.func.tt.setup slack.shift.tt.hold" scripts/flat_timing.py --judge $cases/flat_bad_figures.json
 expect_failure "unknown.nhr_slice.res_valid results.nhr_slice" \
   scripts/four_state_sim.py --work build/cases/four_state nhr_slice $cases/fourstate_bad_slice.v
 
