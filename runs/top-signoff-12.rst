@@ -63,7 +63,10 @@ sign-off passed by 0.03 ps. On this layout, OpenSTA with the reference register 
 layout tool's session had chosen (``gen_port[13].u_queue.entry0[14]`` at SS, where sign-off chose
 ``u_result_port0.out_data[468]``) read -2.9 ps setup and -3.4 ps hold at SS, and with sign-off's choice read
 sign-off's figures exactly; and shift mode, read with the libraries as shipped, left the registers behind the
-clock gates out of the mean and read -3.1 ps of hold at FF.
+clock gates out of the mean and read -3.1 ps of hold at FF. With the typical corner added (``--slice-view-typical``,
+the slices' TT view for the reference session), it passed its 20 items on this layout: at TT hold +0.39 ps at
+``u_result_port4.out_data[354]``, which sign-off, reading the slice through its TT view, passes by 0.30 ps, and the
+references of every corner and mode were sign-off's own registers.
 
 Release run
 -----------

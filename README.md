@@ -48,7 +48,7 @@ off. The RTL is frozen at commit fcca7f3 (specification, RTL freeze).
 | no control output unknown after reset (four-state) | none | none, on the final layout netlists of both levels (top: 280 of 280 lookups returned; slice: 32 of 32) | scripts/four_state_sim.py on the layouts of commit e6f8c31 (runs/top-signoff-12) |
 | scan shift of every chain | all chains flush | top: 40 chains through the slices' netlists, 1,362 shift cycles, 0 wrong bits; slice: 4 chains, 1,340 cycles, 0 wrong | scripts/check_scan_sim.py on the final layout netlists of commit e6f8c31 (top, runs/top-signoff-12) and 7b66b20 (slice, unchanged) |
 | reset rules (minimum length, first cycle, write slots, random start) | every item | all runs pass | sign-off bench test=reset and test=start, scripts/four_state_sim.py --rtl |
-| flat timing across the hierarchy | no negative slack | none: setup +0.65 ps and hold +0.23 ps at SS, hold +0.013 ps at FF, in both modes, the figures of sign-off's top-level run | scripts/flat_timing.py: the whole chip in OpenSTA with every slice's netlist and parasitics, each corner and mode in a session of its own with the reference register that OpenROAD chooses from the top's DEF, the final top's OpenROAD extraction (e6f8c31, runs/top-signoff-12) |
+| flat timing across the hierarchy | no negative slack | none: setup +0.65 ps and hold +0.23 ps at SS, hold +0.39 ps at TT (sign-off, with the slices' views, +0.30 ps) and +0.013 ps at FF, in both modes | scripts/flat_timing.py: the whole chip in OpenSTA with every slice's netlist and parasitics, SS, TT and FF, each corner and mode in a session of its own with the reference register that OpenROAD chooses from the top's DEF, the final top's OpenROAD extraction (e6f8c31, runs/top-signoff-12) |
 
 ## What is closed and what is open
 
