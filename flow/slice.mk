@@ -190,8 +190,8 @@ $(SLICE_MODE_SDCS): $(SLICE_BUILD)/views/%: constraints/%
 
 # layout picture for the documents
 SLICE_IMAGE := doc/images/$(SLICE).png
-SLICE_IMAGE_DEF ?= $(SLICE_BUILD)/place.def
-SLICE_IMAGE_WIDTH := 700
+SLICE_IMAGE_DEF ?= $(SLICE_FINAL).def
+SLICE_IMAGE_WIDTH := 900
 
 $(SLICE_BUILD)/image.stamp: FORCE $(SLICE_IMAGE_DEF) flow/slice/image.tcl
 	$(call stamp,$@,$(SLICE_IMAGE_DEF) flow/slice/image.tcl,'width=$(SLICE_IMAGE_WIDTH)')
@@ -201,7 +201,7 @@ $(SLICE_IMAGE): $(SLICE_BUILD)/image.stamp
 	  IMAGE_WIDTH=$(SLICE_IMAGE_WIDTH) IMAGE_PATH=$(SLICE_BUILD)/$(SLICE).png QT_QPA_PLATFORM=offscreen \
 	  timeout 600 $(IMAGE_TOOL) -exit -no_init flow/slice/image.tcl > $(SLICE_BUILD)/logs/image.log 2>&1 \
 	  || { tail $(SLICE_BUILD)/logs/image.log; exit 1; }
-	$(IMAGE_SHRINK) $(SLICE_BUILD)/$(SLICE).png -resize 520x -colors 32 $@
+	$(IMAGE_SHRINK) $(SLICE_BUILD)/$(SLICE).png -resize 520x -colors 64 -strip $@
 
 .PHONY: final-$(SLICE) views-$(SLICE) image-$(SLICE)
 final-$(SLICE): $(SLICE_FINAL).gds

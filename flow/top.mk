@@ -206,15 +206,19 @@ shift-timing-$(TOP): $(TOP_BUILD)/6_placed.odb
 	$(call top_run,report,REPORT_DB=6_placed.odb REPORT_SDC=$(TOP_SHIFT_SDC) REPORT_NAME=placed_shift)
 	@grep -h '^worst slack\|^tns' $(TOP_BUILD)/logs/report.log
 
-# picture of the placed top
+# picture of the routed top, redrawn when the final DEF, the slice abstract or the script changes
 TOP_IMAGE := doc/images/$(TOP).png
-$(TOP_IMAGE): $(TOP_BUILD)/6_placed.def flow/top/image.tcl
+TOP_IMAGE_WIDTH := 700
+$(TOP_BUILD)/image.stamp: FORCE $(TOP_FINAL).def $(TOP_SLICE_LEF) flow/top/image.tcl
+	$(call stamp,$@,$(TOP_FINAL).def $(TOP_SLICE_LEF) flow/top/image.tcl,'width=$(TOP_IMAGE_WIDTH)')
+
+$(TOP_IMAGE): $(TOP_BUILD)/image.stamp
 	@mkdir -p $(dir $@) $(TOP_BUILD)/logs
-	env PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(TOP_SLICE_LEF) IMAGE_DEF=$< IMAGE_GRID=false \
-	  IMAGE_RESOLUTION=0.2 IMAGE_PNG=$(TOP_BUILD)/placed_full.png QT_QPA_PLATFORM=offscreen \
-	  $(IMAGE_TOOL) -exit -no_splash flow/top/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1 \
+	env PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(TOP_SLICE_LEF) IMAGE_DEF=$(TOP_FINAL).def \
+	  IMAGE_WIDTH=$(TOP_IMAGE_WIDTH) IMAGE_PNG=$(TOP_BUILD)/routed_full.png QT_QPA_PLATFORM=offscreen \
+	  timeout 900 $(IMAGE_TOOL) -exit -no_init -no_splash flow/top/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/image.log; exit 1; }
-	convert $(TOP_BUILD)/placed_full.png -resize 360x -strip $@
+	$(IMAGE_SHRINK) $(TOP_BUILD)/routed_full.png -resize 460x -colors 64 -strip $@
 
 .PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) groute-$(TOP) cts-$(TOP) route-$(TOP) eco-$(TOP) skew-$(TOP) fix-$(TOP) final-$(TOP) image-$(TOP) clean-$(TOP)
 synth-$(TOP): $(TOP_NETLIST)

@@ -1,3 +1,5 @@
+# picture of the routed top for the documents: the slices by their abstracts, the top's cells and its signal
+# and clock wires; the supply grid, fill and taps left out
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -6,11 +8,7 @@ foreach vt {R L SL} {
 read_lef $::env(SLICE_LEF)
 read_def $::env(IMAGE_DEF)
 
-set options {}
-# cells, slices filled by their M5 blockage, fences, and the grid only when asked for
-foreach {control visible} [list Layers/* $::env(IMAGE_GRID) Layers/M1 true Layers/M5 true Layers/V1 false Nets/Signal false Nets/Clock false \
-    Nets/Power $::env(IMAGE_GRID) Nets/Ground $::env(IMAGE_GRID) Misc/Instances/Blockages true \
-    Instances/StdCells/* true Misc/Instances/Names true Misc/Instances/Pins false Misc/Regions true] {
-  lappend options -display_option [list $control $visible]
-}
-save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_PNG)
+save_image -width $::env(IMAGE_WIDTH) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} -display_option {Misc/Instances/Pins false} \
+  $::env(IMAGE_PNG)
