@@ -87,8 +87,9 @@ layouts they lead to leave router violations at three crowded places of the slic
 no cell stands within 0.5 um of a macro in the delivered slice); and the routed stage's
 slack in the flow's own view (-44 / -26 ps before the ECO, skew and fix stages, run top-24).
 
-Known weaknesses: the top meets timing by thin margins (setup +0.65 ps at SS, hold +0.013 ps at FF), so any
-change to its layout must run the fix stage again; the fix stage's trims decide on its session's estimates and
+Known weaknesses: the top meets timing by thin margins (setup +0.65 ps at SS, hold +0.013 ps at FF; these
+slacks lie beyond the constraints' own allowance of 20 ps of setup and 8 ps of hold uncertainty and the 5%
+on-chip variation derate of every cell and wire), so any change to its layout must run the fix stage again; the fix stage's trims decide on its session's estimates and
 only the exact figures keep them, and its register trims put two hold buffers (`HB2xp67`, which the platform
 keeps out of synthesis and repair) into the clock tree (run top-33); the ECO stage's repair still works on the
 layout tool's extraction, which reads the register trunks about 5% lighter than sign-off's; the slice's detailed
