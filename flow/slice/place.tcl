@@ -46,6 +46,20 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+# keep-outs
+# a hard halo of the macro halo setting on every side of each macro, which the DEF carries and every later
+# legalization (clock tree, repair, the routed repair) honours. The floorplan cuts the rows back by the same
+# width, so the halos hold no cell; they are set here and not in the floorplan because the global placer
+# takes a halo as part of the macro, and the placement it then finds leaves the detailed route with
+# violations at the channel mouths (runs slice-21 and slice-23)
+set keepout [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    odb::dbBox_create $inst $keepout $keepout $keepout $keepout
+  }
+}
+check_placement
+
 stage_report place
 write_db $::env(BUILD_DIR)/place.odb
 write_def $::env(BUILD_DIR)/place.def
