@@ -73,13 +73,20 @@ gate-check:
 	  echo "PASS gate.$$run"; \
 	done
 
-# the whole sign-off of every level, slice first, and the project's own target scripts
+# the whole sign-off of every level, slice first, and the project's own target scripts. The IR script runs
+# three times: its own analysis with one feed at the centre of each bump's pin shape on a strap, judged (a miss
+# passes only if signoff/pending lists it); the same with the feeds along each pad's whole length, judged; and
+# the maps in doc/images, drawn from the node voltages of the two sign-off runs
 .PHONY: signoff
 signoff: final-$(SLICE) views-$(SLICE) final-$(TOP)
 	signoff run signoff/$(SLICE).toml --out $(BUILD)/signoff/$(SLICE)
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
 	python3 scripts/power_workloads.py
-	python3 scripts/ir_map.py
+	$(GATE) ir_map -- python3 scripts/ir_map.py --images $(BUILD)/ir/own_maps
+	python3 scripts/ir_map.py --feed-step 1 --work $(BUILD)/ir_pad --images $(BUILD)/ir_pad/maps
+	python3 scripts/ir_map.py --signoff-top $(BUILD)/signoff/$(TOP) --signoff-slice $(BUILD)/signoff/$(SLICE)
 	python3 scripts/four_state_sim.py
 	python3 scripts/flat_timing.py --top-spef $(TOP_FINAL).spef
 	python3 scripts/check_scan_deselect.py $(TOP_FINAL).def $(TOP_FUNC_SDC) --lef $(SLICE_ABSTRACT) --lib $(TOP_SLICE_LIB)
+	python3 scripts/check_scan_sim.py --work $(BUILD)/scan_sim/$(SLICE) $(SLICE) $(SLICE_FINAL).v
+	python3 scripts/check_scan_sim.py --work $(BUILD)/scan_sim/$(TOP) $(TOP) $(TOP_FINAL).v $(SLICE_FINAL).v

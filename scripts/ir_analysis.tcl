@@ -44,8 +44,36 @@ foreach {instance power} $::env(IR_INSTANCE_POWER) {
   set_pdnsim_inst_power -inst $instance -power $power
 }
 
+# feed points of one pin shape: its centre, or with a step above 0 points that far apart along its longer side,
+# which spread the pad's current over its whole length on the strap
+proc pad_feeds {box dbu step} {
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  set cx [expr {($x0 + $x1) / 2.0}]
+  set cy [expr {($y0 + $y1) / 2.0}]
+  if {$step <= 0} {
+    return [list [list $cx $cy]]
+  }
+  set points {}
+  if {$y1 - $y0 >= $x1 - $x0} {
+    set count [expr {max(1, int(floor(($y1 - $y0) / $step)))}]
+    for {set i 0} {$i < $count} {incr i} {
+      lappend points [list $cx [expr {$y0 + ($i + 0.5) * ($y1 - $y0) / $count}]]
+    }
+  } else {
+    set count [expr {max(1, int(floor(($x1 - $x0) / $step)))}]
+    for {set i 0} {$i < $count} {incr i} {
+      lappend points [list [expr {$x0 + ($i + 0.5) * ($x1 - $x0) / $count}] $cy]
+    }
+  }
+  return $points
+}
+
 # bump array
-# the top's supply pins are the bump pads on M9, and each pad feeds its net at the centre of each strap under it
+# the top's supply pins are the bump pads on M9: each pad feeds its net on each strap under it, at the strap's
+# centre or, with a feed step, along the pad's whole length
 set feeds(VDD) {}
 set feeds(VSS) {}
 if {$::env(IR_BUMP_PITCH) ne ""} {
@@ -54,8 +82,7 @@ if {$::env(IR_BUMP_PITCH) ne ""} {
       foreach pin [$terminal getBPins] {
         foreach box [$pin getBoxes] {
           if {[[$box getTechLayer] getName] eq "M9"} {
-            lappend feeds($net) [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-              [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            lappend feeds($net) {*}[pad_feeds $box $dbu $::env(IR_FEED_STEP)]
           }
         }
       }

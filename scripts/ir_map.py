@@ -13,12 +13,13 @@ import numpy
 import design_reader as reader
 from power_workloads import Failure, cell_liberty, run, stop
 
-USAGE = """ir_map.py [--power FIGURES] [--work DIR] [--images DIR]
+USAGE = """ir_map.py [--power FIGURES] [--work DIR] [--images DIR] [--feed-step UM]
        ir_map.py --judge FIGURES
        ir_map.py --signoff-top DIR --signoff-slice DIR [--images DIR]
 Static IR drop of the top and of the busiest slice at full load, from the activity and the databases of the last
 power_workloads.py run, with each macro and each slice at its own power. The top is fed at its bump pins on M9,
-the slice from its M6 supply pins. Fails where a rail's drop at 1.25 times full load passes its level's share of
+the slice from its M6 supply pins: by default at the centre of each M9 pin shape of a bump (one point on each strap
+under the pad), with --feed-step at points that far apart along each pin shape, the pad's whole length. Fails where a rail's drop at 1.25 times full load passes its level's share of
 the limit, or where the two levels together pass the limit, and writes the maps of both rails of both levels at
 1.25 times full load. --judge reads the figures of an earlier run and judges them again. --signoff-top and
 --signoff-slice draw the same maps from the node voltages of the sign-off runs' ir check in those folders, at the
@@ -222,6 +223,7 @@ def measure(options, item):
     top = analyse("top", work, dict(common, IR_DEF=databases["top_def"], IR_SDC="constraints/koeiachain_nhr.func.sdc",
                                     IR_SPEF=databases.get("top_spef", ""), IR_VCD=full["vcd"]["dut"],
                                     IR_SCOPE="nhr_tb/dut", IR_BUMP_PITCH=str(BUMP_PITCH_UM),
+                                    IR_FEED_STEP=str(options.feed_step),
                                     IR_INSTANCE_POWER=" ".join(f"{name} {1e-3 * milliwatts:.6g}"
                                                                for name, milliwatts in slice_power.items())),
                   options.threads, options.timeout, item)
@@ -232,13 +234,15 @@ def measure(options, item):
     slice_level = analyse("slice", work, dict(common, IR_DEF=databases["slice_def"],
                                               IR_SDC="constraints/nhr_slice.func.sdc", IR_SPEF=databases["slice_spef"],
                                               IR_VCD=full["vcd"][busiest], IR_SCOPE=f"nhr_tb/dut/{busiest}",
-                                              IR_BUMP_PITCH="",
+                                              IR_BUMP_PITCH="", IR_FEED_STEP="0",
                                               IR_INSTANCE_POWER=" ".join(f"{name} {1e-3 * milliwatts:.6g}"
                                                                          for name, milliwatts in macros.items())),
                           options.threads, options.timeout, item)
 
     figures = {"databases": databases, "busiest_slice": busiest, "levels": {"top": top, "slice": slice_level}}
-    write_maps(figures["levels"], SUPPLY_V, options.images, work, "own estimate")
+    source = f"own estimate, pad feeds every {options.feed_step:g} um" if options.feed_step else "own estimate"
+    figures["feed_step_um"] = options.feed_step
+    write_maps(figures["levels"], SUPPLY_V, options.images, work, source)
     return figures
 
 
@@ -352,7 +356,10 @@ def main(arguments):
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--signoff-top")
     parser.add_argument("--signoff-slice")
+    parser.add_argument("--feed-step", type=float, default=0.0)
     options = parser.parse_args(arguments)
+    if options.feed_step < 0:
+        parser.error("--feed-step is a distance in um, 0 for one feed at the centre of each pin shape")
     if bool(options.signoff_top) != bool(options.signoff_slice):
         parser.error("--signoff-top and --signoff-slice go together")
     signal.signal(signal.SIGTERM, stop)
