@@ -122,7 +122,11 @@ Supplies and power
 VDD and VSS bumps alternate on a 50 um pitch over the whole outline on M9. M8 and M9 carry power
 only. The static drop limit is 3% per rail at 1.25 times full-load power, shared between the top
 and the slices. At full load the top drops 1.49% (VDD) and 1.49% (VSS) and a slice 0.47% and 0.44%
-(runs top-signoff-12 and slice-signoff-08); at 1.25 times full load the two levels sum to 2.44% and 2.42%.
+(runs top-signoff-13 and slice-signoff-09); at 1.25 times full load the two levels sum to 2.44% and 2.42%,
+scaled from sign-off's node voltages. The project's own analysis of the same layouts reads 2.70% and 2.80%
+with each bump fed along its pad, and 3.41% and 3.38%, over the limit, with each bump fed at a single point
+on each strap under it (run clean-rebuild-01); the supply network of the chip should feed the pads over
+their whole area, as sign-off assumes.
 
 =============== ============================= =================================================
 Workload        Standard cells, typical       With the SRAMs by the specification's figures
@@ -176,17 +180,18 @@ Status and open items
 =====================
 
 The slice (``nhr_slice``) is signed off: its whole sign-off run gives SIGNOFF PASS on the layout of run
-slice-21 with the abstract of commit 78c862d (run slice-signoff-08). The top (``koeiachain_nhr``) is not
-signed off; its last whole run is top-signoff-12 (commit e6f8c31), SIGNOFF OPEN: it meets setup and
+slice-23 at commit 2329c7f (run slice-signoff-09). The top (``koeiachain_nhr``) is not
+signed off; its last whole run is top-signoff-13 (commit 2329c7f, the top's layout of commit e6f8c31), SIGNOFF OPEN: it meets setup and
 hold at SS, TT and FF in both modes (setup +0.65 ps, hold +0.013 ps at the least), and its release run fails on
 the die-area goal alone. Each open item stands in
 ``signoff/pending`` with its figure and cause:
 
 * the die area of 243,982 um2 against the goal of 208,700 um2, with the slice at 28.7% utilization
   against 66%;
-* no instance halos or blockages around the slice's SRAM macros in the delivered DEF: the floorplan has
-  no rows within 0.5 um of a macro and no cell stands there, but the keep-outs written into the DEF led to
-  layouts that left router violations (runs slice-21 and slice-22). An ECO inside the slice must keep
-  0.5 um from the macros by itself.
+* the project's own IR analysis with point feeds at the bumps (above): top 2.68% and 2.70% against its
+  share of 2.25%, both levels 3.41% and 3.38% against 3%, at 1.25 times full load.
+
+The slice's DEF carries a hard halo of 0.5 um on every side of each SRAM macro (run slice-23), which no
+cell enters; an ECO inside the slice that legalizes with the DEF keeps to it.
 
 The SRAM macros have typical-only timing views, so every path through them is an estimate at SS and FF.

@@ -100,3 +100,8 @@ top-33-register-trims,2026-12-25,koeiachain_nhr,fix (register trims after the th
 top-signoff-12,2026-12-25,koeiachain_nhr,sign-off (whole run; SIGNOFF OPEN: goals only),0.65,,0.013,,0,8339,e6f8c31
 top-release-01,2026-12-25,koeiachain_nhr,sign-off release run (SIGNOFF FAIL: the die-area goal alone),0.65,,0.013,,0,8339,e6f8c31
 slice-22-keepout-blockages,2026-12-25,nhr_slice,final (keep-out rings of placement blockage after placement; not kept),5.1,0,10.1,,6,,uncommitted
+clean-rebuild-01,2026-12-25,both,make signoff from a clean clone (layouts byte for byte; stopped at the own IR analysis: 3.41% summed with point feeds),0.65,,0.013,,0,8339,0247c57
+slice-23-keepout-halos-after-placement,2026-12-25,nhr_slice,final (hard halos of 0.5 um set at the end of placement; layout and views those of slice-21),1.4,0,10.6,,0,3321,2329c7f
+slice-signoff-09,2026-12-25,nhr_slice,sign-off (whole run; SIGNOFF PASS),2.9,,3.3,,0,3186,2329c7f
+slice-release-02,2026-12-25,nhr_slice,sign-off release run (SIGNOFF PASS),2.9,,3.3,,0,3186,2329c7f
+top-signoff-13,2026-12-25,koeiachain_nhr,sign-off (whole run; SIGNOFF OPEN: goals only),0.65,,0.013,,0,8339,2329c7f

@@ -13,31 +13,35 @@ tables in 13 SRAM macros, resolves one lookup per cycle in a fixed 9-cycle pipel
 ![Slice, routed: the 13 SRAM macros in their columns, the logic bands below and above them and the wires in the channels between them (layout of run slice-21, `make image-nhr_slice`)](doc/images/nhr_slice.png)
 
 **Status: the slice is signed off; the top is not.** Both levels are synthesized, placed, routed and
-merged to GDS at full size (8 slices of 13 macros). The slice's whole sign-off run (slice-signoff-08, the
-layout of run slice-21 with the abstract of commit 78c862d) gives SIGNOFF PASS: setup +2.9 ps at SS, hold
-+3.3 ps at FF, IR drop 0.47%, and so does its release run (`signoff run --release`, same layout). The top's
-whole run (top-signoff-12, commit e6f8c31) gives SIGNOFF OPEN: 29 checks pass, among them slack in both modes
+merged to GDS at full size (8 slices of 13 macros). The slice's whole sign-off run (slice-signoff-09,
+commit 2329c7f: the layout of run slice-21 with the keep-out halos of run slice-23) gives SIGNOFF PASS: setup
++2.9 ps at SS, hold +3.3 ps at FF, IR drop 0.47%, and so does its release run (`signoff run --release`, same
+layout, run slice-release-02). The top's whole run (top-signoff-13, commit 2329c7f, the top's layout of commit
+e6f8c31 unchanged) gives SIGNOFF OPEN: 29 checks pass, among them slack in both modes
 at SS, TT and FF (setup +0.65 ps, hold +0.013 ps at the least), LVS, DRC, equivalence, gate simulation, IR drop
 (1.49% and 1.49%), power, mutants, the check of the signed-off partition, the slew limit and the port-register
 skew at every corner (27.3, 24.4 and 26.3 ps against 33.3 ps), and the record of its figures. The one open
 check is the die-area goal, which stands in `signoff/pending` with its figure and cause; the top's release run
 (`signoff run --release`, same layout) fails on that goal alone. Release 1.0 is not made: the top is not signed
-off. The RTL is frozen at commit fcca7f3 (specification, RTL freeze).
+off. The RTL is frozen at commit fcca7f3 (specification, RTL freeze). From a clean clone of commit 0247c57,
+`make signoff` rebuilt both layouts byte for byte (DEF, netlists, views; the GDS equal as layouts) and both
+sign-off runs gave the same figures; it then stopped at the project's own IR analysis, whose misses are now
+listed (runs/clean-rebuild-01).
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lookups per 128 cycles, lowest slice | at least 127 | 127 | sign-off bench, test=workload (slice-signoff-08) |
-| latency, ingress to result | at most 22 cycles | 16 | sign-off bench, test=workload (slice-signoff-08) |
+| lookups per 128 cycles, lowest slice | at least 127 | 127 | sign-off bench, test=workload (slice-signoff-09) |
+| latency, ingress to result | at most 22 cycles | 16 | sign-off bench, test=workload (slice-signoff-09) |
 | placed setup WNS at SS, slice | no worse than -33 ps | +47.6 ps | runs/slice-21 (26f8fb7) |
 | placed setup WNS at SS, top | no worse than -33 ps | -36.2 ps, missed by 3 ps (the flow's placed timing, ideal clocks; total -0.18 ns) | runs/top-24 (placement of commit 89d92eb, unchanged in 4ef6667) |
-| routed setup / hold at SS and FF, slice | no negative slack | +2.9 ps / +3.3 ps (sign-off) | runs/slice-signoff-08 (layout of slice-21, abstract of 78c862d) |
-| routed setup / hold, top | no negative slack | +0.65 ps at SS (TT and FF from +88.8 ps) / +0.23 ps at SS, +0.30 ps at TT, +0.013 ps at FF, in both modes (sign-off) | runs/top-signoff-12 (e6f8c31) |
-| router violations, DRC and LVS, slice | none | 0 markers; drc and lvs pass | runs/slice-signoff-08 |
-| router violations, DRC and LVS, top | none | 0 router violations; drc and lvs pass | runs/top-signoff-12 (e6f8c31) |
-| whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (28 checks), and PASS with `--release` | runs/slice-signoff-08 |
-| whole sign-off, top | SIGNOFF PASS | OPEN: 29 checks pass, slack, clocks, electrical, levels, drc, lvs and record among them; only goals (the die area) is open, under its pending row | runs/top-signoff-12 (e6f8c31) |
+| routed setup / hold at SS and FF, slice | no negative slack | +2.9 ps / +3.3 ps (sign-off) | runs/slice-signoff-09 (2329c7f; layout of slice-21 with the halos of slice-23) |
+| routed setup / hold, top | no negative slack | +0.65 ps at SS (TT and FF from +88.8 ps) / +0.23 ps at SS, +0.30 ps at TT, +0.013 ps at FF, in both modes (sign-off) | runs/top-signoff-13 (2329c7f; top layout of e6f8c31) |
+| router violations, DRC and LVS, slice | none | 0 markers; drc and lvs pass | runs/slice-signoff-09 |
+| router violations, DRC and LVS, top | none | 0 router violations; drc and lvs pass | runs/top-signoff-13 |
+| whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (28 checks), and PASS with `--release` | runs/slice-signoff-09, slice-release-02 |
+| whole sign-off, top | SIGNOFF PASS | OPEN: 29 checks pass, slack, clocks, electrical, levels, drc, lvs and record among them; only goals (the die area) is open, under its pending row | runs/top-signoff-13 (2329c7f) |
 | partition utilization at RTL freeze | 66% | 28.7% (missed after three attempts, see doc/design_review.rst row L2) | runs slice-03, slice-10, slice-17 |
 | top die area (goal) | at most 208,700 um2 | 243,982 um2 (outlines below 153.1 x 169.6 um did not route in detail) | runs/slice-18 |
 | SLVT share | at most 25% of cells | slice 8.3%, top 0.8% | scripts/check_vt.py on the routed slice and placed top (4ef6667) |
@@ -45,8 +49,8 @@ off. The RTL is frozen at commit fcca7f3 (specification, RTL freeze).
 | SRAM enabled only in a cycle that reads or writes it | always | 0 violations and 0 missed enables in every cycle of 5 bench runs; at 25% load 26,242 enabled macro-cycles in 1,792 traffic cycles of 8 slices | `make ce-check` (tests/ce_monitor_tb.sv) |
 | idle standard-cell power | at most 15% of full load | 3.4% (9.4 mW of 274.0 mW; 681.0 mW at full load with the SRAMs by the specification's figures) | scripts/power_workloads.py --jobs 3 at TT on the final layouts of commit e6f8c31 (top, OpenROAD extraction) and of run slice-21, both levels extracted (runs/top-signoff-12) |
 | 25% load standard-cell power | at most 40% of full load | 30.4% (83.4 mW) | as above |
-| static IR drop at full load (sign-off's split) | top 1.8%, slice 0.6% | top 1.49% (VDD), 1.49% (VSS); slice 0.47% (VDD), 0.44% (VSS) | runs/top-signoff-12, runs/slice-signoff-08 |
-| static IR drop at 1.25 x full load, both levels summed | at most 3% per rail | VDD 2.44% (top 1.86% + slice 0.58%), VSS 2.42% (1.88% + 0.54%), scaled from sign-off's node voltages | scripts/ir_map.py --signoff-top/--signoff-slice on runs top-signoff-12 and slice-signoff-08; maps in doc/images/ir_*.png |
+| static IR drop at full load (sign-off's split) | top 1.8%, slice 0.6% | top 1.49% (VDD), 1.49% (VSS); slice 0.47% (VDD), 0.44% (VSS) | runs/top-signoff-13, runs/slice-signoff-09 |
+| static IR drop at 1.25 x full load, both levels summed | at most 3% per rail | VDD 2.44% (top 1.86% + slice 0.58%), VSS 2.42% (1.88% + 0.54%), scaled from sign-off's node voltages. The project's own analysis reads 2.70% and 2.80% with each bump fed along its pad, and **3.41% and 3.38%, over the limit**, with each bump fed at one point a strap (listed in `signoff/pending`) | scripts/ir_map.py --signoff-top/--signoff-slice on runs top-signoff-12 and slice-signoff-08 (maps in doc/images/ir_*.png); scripts/ir_map.py with and without --feed-step 1 (runs/clean-rebuild-01) |
 | no control output unknown after reset (four-state) | none | none, on the final layout netlists of both levels (top: 280 of 280 lookups returned; slice: 32 of 32) | scripts/four_state_sim.py on the layouts of commit e6f8c31 (runs/top-signoff-12) |
 | scan shift of every chain | all chains flush | top: 40 chains through the slices' netlists, 1,362 shift cycles, 0 wrong bits; slice: 4 chains, 1,340 cycles, 0 wrong | scripts/check_scan_sim.py on the final layout netlists of commit e6f8c31 (top, runs/top-signoff-12) and 7b66b20 (slice, unchanged) |
 | reset rules (minimum length, first cycle, write slots, random start) | every item | all runs pass | sign-off bench test=reset and test=start, scripts/four_state_sim.py --rtl |
@@ -59,13 +63,13 @@ the self-checking testbench with the reset rules (all runs pass in the sign-off 
 four-state simulator; mutants 30 of 30 and 18 of 20 control mutants at the top, 90% and 85% at the slice),
 equivalence of both levels' netlists with the RTL, the slice placed within the placed-timing target, the
 slice as a whole (SIGNOFF PASS), the hand-off views of both levels (`make views`: GDS, LEF, Liberty at SS,
-TT and FF, netlist, SPEF and the SDC of each mode), and at the top its IR drop, its DRC at the slices'
+TT and FF, netlist, SPEF and the SDC of each mode), and at the top its IR drop in sign-off's check, its DRC at the slices'
 edges (the slice abstract now shows the slice's own wires in its edge bands), the balance of its scan
-chains, its slew limit and its port-register skew at every corner (run top-signoff-12). The six slice mutants that the sign-off bench misses are listed in runs/slice-signoff-07; the
+chains, its slew limit and its port-register skew at every corner (runs top-signoff-12 and top-signoff-13). The six slice mutants that the sign-off bench misses are listed in runs/slice-signoff-07; the
 project's own monitors (`make ce-check`, `make gate-check`) catch five of them, and mutant 103 is caught by
 nothing (runs/slice-bench-mutants.rst).
 
-Closed at the top in its last whole run (top-signoff-12): setup and hold at every corner in both modes. The
+Closed at the top in its last whole runs (top-signoff-12, and top-signoff-13 with the same figures): setup and hold at every corner in both modes. The
 top's timing moved from -221 ps to -29 ps with clock trunks split at the mux and balanced in a stage of their
 own (runs top-23 and top-24), to -3.8 ps with three stages after routing (runs top-27 and top-29: a skew stage
 for the ports' registers, the ECO stage on setup alone, and a fix stage for hold and slew), to -1.5 / -0.66 ps
@@ -80,12 +84,19 @@ setup from the scan inputs into SI pins is a false path (scan_en is 0 there; `sc
 proves it on the layout), which mended the hold of the chain heads at FF (-23.3 ps), out of reach of any delay
 cell while that setup was timed.
 
+Closed in run slice-23: keep-outs around the slice's SRAM macros. A hard halo of 0.5 um around each macro is
+set at the end of placement, where the floorplan has already cut the rows back, and the DEF carries it from
+there; the layout and views are those of run slice-21 byte for byte. Halos set in the floorplan had moved the
+global placement (run slice-21) and rings of placement blockage the clock tree (run slice-22), and in both the
+detailed route did not close at three crowded places.
+
 Open: the top's placed timing, 3 ps outside its target of -33 ps (-36.2 ps, run top-24). Open and listed in
-`signoff/pending`: the 66% partition utilization and with it the top's die goal; keep-outs around the slice's
-SRAM macros (hard halos, or rings of placement blockage where no rows lie, pass the floorplan check, but the
-layouts they lead to leave router violations at three crowded places of the slice, runs slice-21 and slice-22;
-no cell stands within 0.5 um of a macro in the delivered slice); and the routed stage's
-slack in the flow's own view (-44 / -26 ps before the ECO, skew and fix stages, run top-24).
+`signoff/pending`: the 66% partition utilization and with it the top's die goal; the routed stage's
+slack in the flow's own view (-44 / -26 ps before the ECO, skew and fix stages, run top-24); and the project's
+own IR analysis of the top, which feeds each bump at one point on each strap under its pad and reads 2.68% and
+2.70% against the top's share of 2.25%, and 3.41% and 3.38% for both levels against 3%, at 1.25 times full
+load. Fed along each pad it reads 1.97% and 2.12% (sums 2.70% and 2.80%), and sign-off's ir check passes at
+1.49% at full load; the difference is the feed model (runs/clean-rebuild-01).
 
 Known weaknesses: the top meets timing by thin margins (setup +0.65 ps at SS, hold +0.013 ps at FF; these
 slacks lie beyond the constraints' own allowance of 20 ps of setup and 8 ps of hold uncertainty and the 5%
@@ -93,7 +104,8 @@ on-chip variation derate of every cell and wire), so any change to its layout mu
 only the exact figures keep them, and its register trims put two hold buffers (`HB2xp67`, which the platform
 keeps out of synthesis and repair) into the clock tree (run top-33); the ECO stage's repair still works on the
 layout tool's extraction, which reads the register trunks about 5% lighter than sign-off's; the slice's detailed
-route closes at three crowded places only for the layout of run slice-21 (runs slice-21 and slice-22); the SRAM
+route closes at three crowded places only for the global placement of run slice-21 (runs slice-21, slice-22 and
+slice-23); the SRAM
 macros have typical-only timing views, so every path through them at SS and FF is an estimate.
 
 ## Layout of the repository
@@ -140,5 +152,8 @@ balancing with the repair after it, `flow/top/balance.tcl`, in a session of its 
 `make final-koeiachain_nhr` the skew and fix stages (the fix stage times each corner and mode in an OpenROAD
 session of its own, as sign-off does), the fill, checks, extraction and the GDS merged with the slices' own.
 `make signoff` builds every level to GDS and runs the whole sign-off of the slice, then of the top, and
-the project's power, IR, four-state, flat timing and scan-exception scripts. A stage reruns only when the content of its
-inputs or settings changes.
+the project's power, IR (its own analysis with point feeds, judged against `signoff/pending`; the same with
+feeds along each pad; the maps in `doc/images` from the sign-off runs' node voltages), four-state, flat
+timing, scan-exception and scan-flush scripts. From a clean clone it took 95 minutes to the IR step on this
+machine (runs/clean-rebuild-01). `make image-nhr_slice image-koeiachain_nhr` redraws the layout pictures from
+the final DEFs. A stage reruns only when the content of its inputs or settings changes.
