@@ -81,7 +81,7 @@ gate-check:
 signoff: final-$(SLICE) views-$(SLICE) final-$(TOP)
 	signoff run signoff/$(SLICE).toml --out $(BUILD)/signoff/$(SLICE)
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
-	python3 scripts/power_workloads.py
+	python3 scripts/power_workloads.py --top-spef $(TOP_FINAL).spef
 	$(GATE) ir_map -- python3 scripts/ir_map.py --images $(BUILD)/ir/own_maps
 	python3 scripts/ir_map.py --feed-step 1 --work $(BUILD)/ir_pad --images $(BUILD)/ir_pad/maps
 	python3 scripts/ir_map.py --signoff-top $(BUILD)/signoff/$(TOP) --signoff-slice $(BUILD)/signoff/$(SLICE)
