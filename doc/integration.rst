@@ -123,9 +123,9 @@ VDD and VSS bumps alternate on a 50 um pitch over the whole outline on M9. M8 an
 only. The static drop limit is 3% per rail at 1.25 times full-load power, shared between the top
 and the slices. At full load the top drops 1.49% (VDD) and 1.49% (VSS) and a slice 0.47% and 0.44%
 (runs top-signoff-13 and slice-signoff-09); at 1.25 times full load the two levels sum to 2.44% and 2.42%,
-scaled from sign-off's node voltages. The project's own analysis of the same layouts reads 2.70% and 2.80%
-with each bump fed along its pad, and 3.41% and 3.38%, over the limit, with each bump fed at a single point
-on each strap under it (run clean-rebuild-01); the supply network of the chip should feed the pads over
+scaled from sign-off's node voltages. The project's own analysis of the same layouts reads 2.71% and 2.92%
+with each bump fed along its pad, and 3.43% and 3.48%, over the limit, with each bump fed at a single point
+on each strap under it (run clean-rebuild-02); the supply network of the chip should feed the pads over
 their whole area, as sign-off assumes.
 
 =============== ============================= =================================================
@@ -188,8 +188,8 @@ the die-area goal alone. Each open item stands in
 
 * the die area of 243,982 um2 against the goal of 208,700 um2, with the slice at 28.7% utilization
   against 66%;
-* the project's own IR analysis with point feeds at the bumps (above): top 2.68% and 2.70% against its
-  share of 2.25%, both levels 3.41% and 3.38% against 3%, at 1.25 times full load.
+* the project's own IR analysis with point feeds at the bumps (above): top 2.70% and 2.80% against its
+  share of 2.25%, both levels 3.43% and 3.48% against 3%, at 1.25 times full load.
 
 The slice's DEF carries a hard halo of 0.5 um on every side of each SRAM macro (run slice-23), which no
 cell enters; an ECO inside the slice that legalizes with the DEF keeps to it.

@@ -77,7 +77,9 @@ What changed
 ------------
 
 The own analysis with point feeds stays as it is and is judged in ``make signoff`` through the pending gate;
-its four misses stand in ``signoff/pending`` (``ir_map.ir.top.*``, ``ir_map.ir.sum.*``) with these figures.
+its four misses stand in ``signoff/pending`` (``ir_map.ir.top.*``, ``ir_map.ir.sum.*``), with the figures that
+the recipe of commit 9383559 reads on the top's extracted parasitics (run clean-rebuild-02). The figures here
+come from a power run whose top wires were estimated from the placement, as the recipe of 0247c57 ran it.
 ``scripts/ir_map.py`` takes ``--feed-step UM`` for feeds along each pad, and ``make signoff`` runs that too,
 judged with no pending row, and then draws the maps in ``doc/images`` from the two sign-off runs' node
 voltages, as the README states. The own analyses' maps stay in the build folder. The recipe also flushes

@@ -105,3 +105,4 @@ slice-23-keepout-halos-after-placement,2026-12-25,nhr_slice,final (hard halos of
 slice-signoff-09,2026-12-25,nhr_slice,sign-off (whole run; SIGNOFF PASS),2.9,,3.3,,0,3186,2329c7f
 slice-release-02,2026-12-25,nhr_slice,sign-off release run (SIGNOFF PASS),2.9,,3.3,,0,3186,2329c7f
 top-signoff-13,2026-12-25,koeiachain_nhr,sign-off (whole run; SIGNOFF OPEN: goals only),0.65,,0.013,,0,8339,2329c7f
+clean-rebuild-02,2026-12-26,both,make signoff from a clean clone (completed in 112 min; layouts byte for byte; own IR with point feeds 3.43%/3.48% summed listed),0.65,,0.013,,0,8339,87fe458

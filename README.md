@@ -26,7 +26,8 @@ check is the die-area goal, which stands in `signoff/pending` with its figure an
 off. The RTL is frozen at commit fcca7f3 (specification, RTL freeze). From a clean clone of commit 0247c57,
 `make signoff` rebuilt both layouts byte for byte (DEF, netlists, views; the GDS equal as layouts) and both
 sign-off runs gave the same figures; it then stopped at the project's own IR analysis, whose misses are now
-listed (runs/clean-rebuild-01).
+listed (runs/clean-rebuild-01). From a clean clone of commit 87fe458, `make signoff` completed in 112 minutes
+with the same layouts and figures (runs/clean-rebuild-02).
 
 ## Targets and measured results
 
@@ -50,7 +51,7 @@ listed (runs/clean-rebuild-01).
 | idle standard-cell power | at most 15% of full load | 3.4% (9.4 mW of 274.0 mW; 681.0 mW at full load with the SRAMs by the specification's figures) | scripts/power_workloads.py --jobs 3 at TT on the final layouts of commit e6f8c31 (top, OpenROAD extraction) and of run slice-21, both levels extracted (runs/top-signoff-12) |
 | 25% load standard-cell power | at most 40% of full load | 30.4% (83.4 mW) | as above |
 | static IR drop at full load (sign-off's split) | top 1.8%, slice 0.6% | top 1.49% (VDD), 1.49% (VSS); slice 0.47% (VDD), 0.44% (VSS) | runs/top-signoff-13, runs/slice-signoff-09 |
-| static IR drop at 1.25 x full load, both levels summed | at most 3% per rail | VDD 2.44% (top 1.86% + slice 0.58%), VSS 2.42% (1.88% + 0.54%), scaled from sign-off's node voltages. The project's own analysis reads 2.70% and 2.80% with each bump fed along its pad, and **3.41% and 3.38%, over the limit**, with each bump fed at one point a strap (listed in `signoff/pending`) | scripts/ir_map.py --signoff-top/--signoff-slice on runs top-signoff-12 and slice-signoff-08 (maps in doc/images/ir_*.png); scripts/ir_map.py with and without --feed-step 1 (runs/clean-rebuild-01) |
+| static IR drop at 1.25 x full load, both levels summed | at most 3% per rail | VDD 2.44% (top 1.86% + slice 0.58%), VSS 2.42% (1.88% + 0.54%), scaled from sign-off's node voltages. The project's own analysis reads 2.71% and 2.92% with each bump fed along its pad, and **3.43% and 3.48%, over the limit**, with each bump fed at one point a strap (listed in `signoff/pending`) | scripts/ir_map.py --signoff-top/--signoff-slice on runs top-signoff-12 and slice-signoff-08 and again in clean-rebuild-02 (maps in doc/images/ir_*.png); scripts/ir_map.py with and without --feed-step 1 on the top's extracted parasitics (runs/clean-rebuild-02) |
 | no control output unknown after reset (four-state) | none | none, on the final layout netlists of both levels (top: 280 of 280 lookups returned; slice: 32 of 32) | scripts/four_state_sim.py on the layouts of commit e6f8c31 (runs/top-signoff-12) |
 | scan shift of every chain | all chains flush | top: 40 chains through the slices' netlists, 1,362 shift cycles, 0 wrong bits; slice: 4 chains, 1,340 cycles, 0 wrong | scripts/check_scan_sim.py on the final layout netlists of commit e6f8c31 (top, runs/top-signoff-12) and 7b66b20 (slice, unchanged) |
 | reset rules (minimum length, first cycle, write slots, random start) | every item | all runs pass | sign-off bench test=reset and test=start, scripts/four_state_sim.py --rtl |
@@ -93,10 +94,10 @@ detailed route did not close at three crowded places.
 Open: the top's placed timing, 3 ps outside its target of -33 ps (-36.2 ps, run top-24). Open and listed in
 `signoff/pending`: the 66% partition utilization and with it the top's die goal; the routed stage's
 slack in the flow's own view (-44 / -26 ps before the ECO, skew and fix stages, run top-24); and the project's
-own IR analysis of the top, which feeds each bump at one point on each strap under its pad and reads 2.68% and
-2.70% against the top's share of 2.25%, and 3.41% and 3.38% for both levels against 3%, at 1.25 times full
-load. Fed along each pad it reads 1.97% and 2.12% (sums 2.70% and 2.80%), and sign-off's ir check passes at
-1.49% at full load; the difference is the feed model (runs/clean-rebuild-01).
+own IR analysis of the top, which feeds each bump at one point on each strap under its pad and reads 2.70% and
+2.80% against the top's share of 2.25%, and 3.43% and 3.48% for both levels against 3%, at 1.25 times full
+load. Fed along each pad it reads 1.98% and 2.24% (sums 2.71% and 2.92%), and sign-off's ir check passes at
+1.49% at full load; the difference is the feed model (runs clean-rebuild-01 and clean-rebuild-02).
 
 Known weaknesses: the top meets timing by thin margins (setup +0.65 ps at SS, hold +0.013 ps at FF; these
 slacks lie beyond the constraints' own allowance of 20 ps of setup and 8 ps of hold uncertainty and the 5%
@@ -141,9 +142,9 @@ macro-enable and root clock-gate monitors, the layout flow of both levels throug
 violations, floorplan and scan, the slice abstract's edge bands, SLVT share, clock gating, the proof of the
 functional mode's false setup paths from the scan inputs (`scripts/check_scan_deselect.py`), and the bad
 cases in `tests/run_cases.sh`), and the equivalence of the last netlist of each level with the RTL. A miss
-fails it unless `signoff/pending` lists it. From a clean clone, CI passed at commit fc319aa in 17.4
-minutes (1,046 s) on this machine, beside a `make signoff` run; earlier at 0e44c0b, 360ca6a and deea592
-in 18.6, 18.5 and 19.5 minutes. Earlier, it took 23 to 25 minutes (commits ddef576, 705440d, e0bfdb8, 225e95f, c6ed265, 4656c6f and
+fails it unless `signoff/pending` lists it. From a clean clone, CI passed at commit 9383559 in 21.2
+minutes (1,273 s) on this machine, beside a power run, and at fc319aa in 17.4 minutes beside a `make signoff`
+run; earlier at 0e44c0b, 360ca6a and deea592 in 18.6, 18.5 and 19.5 minutes. Earlier, it took 23 to 25 minutes (commits ddef576, 705440d, e0bfdb8, 225e95f, c6ed265, 4656c6f and
 5234bf3).
 
 Other targets: `make final-nhr_slice views-nhr_slice` builds the slice to GDS, through its routed repair (`make eco-nhr_slice`), with its hand-off views
@@ -155,6 +156,6 @@ session of its own, as sign-off does), the fill, checks, extraction and the GDS 
 `make signoff` builds every level to GDS and runs the whole sign-off of the slice, then of the top, and
 the project's power, IR (its own analysis with point feeds, judged against `signoff/pending`; the same with
 feeds along each pad; the maps in `doc/images` from the sign-off runs' node voltages), four-state, flat
-timing, scan-exception and scan-flush scripts. From a clean clone it took 95 minutes to the IR step on this
-machine (runs/clean-rebuild-01). `make image-nhr_slice image-koeiachain_nhr` redraws the layout pictures from
+timing, scan-exception and scan-flush scripts. From a clean clone it took 112 minutes on this machine
+(runs/clean-rebuild-02). `make image-nhr_slice image-koeiachain_nhr` redraws the layout pictures from
 the final DEFs. A stage reruns only when the content of its inputs or settings changes.
