@@ -10,7 +10,7 @@ tables in 13 SRAM macros, resolves one lookup per cycle in a fixed 9-cycle pipel
 
 ![Top level, routed: the eight slices by their abstracts, the top's cells and its signal and clock wires, the ingress ports on the west edge and the result ports on the east (layout of commit e6f8c31, `make image-koeiachain_nhr`)](doc/images/koeiachain_nhr.png)
 
-![Slice, routed: the 13 SRAM macros in their columns, the logic bands below and above them and the wires in the channels between them (layout of run slice-21, `make image-nhr_slice`)](doc/images/nhr_slice.png)
+![Slice, routed: the 13 SRAM macros in their columns, the logic bands below and above them and the wires in the channels between them (layout of run slice-23, the same as run slice-21 with keep-out halos, `make image-nhr_slice`)](doc/images/nhr_slice.png)
 
 **Status: the slice is signed off; the top is not.** Both levels are synthesized, placed, routed and
 merged to GDS at full size (8 slices of 13 macros). The slice's whole sign-off run (slice-signoff-09,
