@@ -142,9 +142,9 @@ macro-enable and root clock-gate monitors, the layout flow of both levels throug
 violations, floorplan and scan, the slice abstract's edge bands, SLVT share, clock gating, the proof of the
 functional mode's false setup paths from the scan inputs (`scripts/check_scan_deselect.py`), and the bad
 cases in `tests/run_cases.sh`), and the equivalence of the last netlist of each level with the RTL. A miss
-fails it unless `signoff/pending` lists it. From a clean clone, CI passed at commit 9383559 in 21.2
-minutes (1,273 s) on this machine, beside a power run, and at fc319aa in 17.4 minutes beside a `make signoff`
-run; earlier at 0e44c0b, 360ca6a and deea592 in 18.6, 18.5 and 19.5 minutes. Earlier, it took 23 to 25 minutes (commits ddef576, 705440d, e0bfdb8, 225e95f, c6ed265, 4656c6f and
+fails it unless `signoff/pending` lists it. From a clean clone, CI passed at commit a7bb147 in 20.3
+minutes (1,221 s) on this machine, at 9383559 in 21.2 minutes beside a power run, and at fc319aa in 17.4
+minutes beside a `make signoff` run; earlier at 0e44c0b, 360ca6a and deea592 in 18.6, 18.5 and 19.5 minutes. Earlier, it took 23 to 25 minutes (commits ddef576, 705440d, e0bfdb8, 225e95f, c6ed265, 4656c6f and
 5234bf3).
 
 Other targets: `make final-nhr_slice views-nhr_slice` builds the slice to GDS, through its routed repair (`make eco-nhr_slice`), with its hand-off views
