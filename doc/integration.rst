@@ -110,8 +110,10 @@ lie: a wire on a pin's own track shows as part of that pin, and every other one 
 (``scripts/check_edge_bands.py`` checks the abstract against the routed slice). The top-level abstract blocks every layer that the top
 uses over its outline, since the level above routes nothing across the block. Its VDD and VSS pins
 are the pieces of M9 strap under the 16 um bump pads of each net, in the checkerboard bump map of
-the specification (Power grid and IR drop). Its data pins are on M4 at the west and east edges, and the scan
-pins on M3 at the north edge.
+the specification (Power grid and IR drop). Its data pins are on M4 at a 96 nm pitch at the west and east edges,
+and the scan pins on M3 at a 384 nm pitch, 42 at the north edge (``scan_mode``, ``scan_en``, ``scan_in[7:0]``
+and the scan pins of slices 0, 1, 4 and 5) and 40 at the south edge (``scan_out[7:0]`` and those of slices 2,
+3, 6 and 7).
 
 The SRAM timing inside the Liberty views rests on typical-only macro models with a 10% derate, so
 the SRAM paths in these views are estimates.

@@ -210,8 +210,9 @@ Slice port timing
 * A write at the slice port in cycle *t* is applied at the edge that ends cycle *t* + 1 (NHG),
   *t* + 3 (list, tunnel and adjacency) or *t* + 5 (expansion). A request at the slice port before
   cycle *t* sees the old word and one after it sees the new word.
-* ``act_next``, ``req_valid`` and ``wr_valid`` are low while ``rst_n`` is low and in the first cycle
-  after it rises. A low ``rst_n`` in cycle *t* clears the stage valid bits at the edge that ends
+* ``act_next`` is low while ``rst_n`` is low and in the first cycle after it rises. ``req_valid`` and
+  ``wr_valid`` are low in the same cycles, except in the first cycle of a low ``rst_n``, in which they
+  can still carry what D1 held. A low ``rst_n`` in cycle *t* clears the stage valid bits at the edge that ends
   cycle *t* + 1, and ``res_valid`` is then low until a request arrives after the reset.
 
 Reference edge of the port budgets
@@ -310,7 +311,8 @@ rules.
    half. When that descriptor is an even part of a 128-bit table, it becomes the new held half.
 #. An odd part without its matching half is discarded.
 #. NHG and adjacency writes enter the buffer directly.
-#. Lookups and descriptors of reserved kinds on port 0 leave the held half in place.
+#. Lookups and descriptors of reserved kinds on port 0, and every descriptor on ports 1 to 15, leave
+   the held half in place.
 #. Reset discards the held half.
 
 Result
@@ -345,7 +347,7 @@ from ``ing_valid`` or ``ing_desc`` to it. The source may change ``ing_desc`` or 
 ``ing_valid`` while ``ing_ready`` is low.
 
 ``ing_ready[p]`` is high in cycle *c* when the internal reset is not asserted and queue *p* holds
-fewer than two entries. ``ing_ready[0]`` also needs room in the write buffer, with
+fewer than two entries at the start of cycle *c* (a head granted in *c* still counts). ``ing_ready[0]`` also needs room in the write buffer, with
 free(*c*) > inflight(*c*). Here free(*c*) is 4 less the number of macro words in the buffer in
 cycle *c*, and inflight(*c*) is 1 when a table-write descriptor was accepted on port 0 in cycle
 *c* - 1, else 0. Ready does not depend on the kind of the offered descriptor.

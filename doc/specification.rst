@@ -390,7 +390,7 @@ The reset clears the control state:
 
 * the queue counts, the priority flops and the frame counter,
 * the write input register, the held half and the write buffer,
-* the valid bits of D1, T1 and O1 and ``act_next``,
+* the valid bits of D1 and O1 and ``act_next`` (T1's valid bits follow D1's one cycle later),
 * in each slice, the registered ``act_next`` and the lookup and write valid bits of all stages.
 
 Descriptors in flight and pending table writes are dropped, as the *Koeiachain-NHR interface*,
@@ -400,8 +400,8 @@ Minimum reset length
 --------------------
 
 The internal reset of the top must last at least three cycles. At the end of its first cycle the
-top clears its queues and the valid bits of D1, T1 and O1. The slice reset starts two cycles later,
-and the slice clears its stage valid bits at the end of its first reset cycle, which is the third
+top clears its queues and the valid bits of D1 and O1, and T1's one cycle later. The slice reset
+starts two cycles later, and the slice clears its stage valid bits at the end of its first reset cycle, which is the third
 cycle of the top's reset. Until then a slice can still send a result towards O1, which discards it
 only while the top is in reset. Because the synchronizer samples ``rst_n`` at any phase, the first
 rising edge at which ``rst_n`` is low can resolve either way. Four rising edges of ``clk`` with
@@ -615,16 +615,21 @@ Level        Edge       Pins                                         Count
 ============ ========== ============================================ ==================
 top          west       ``ing_*``, ``clk``, ``scan_clk``, ``rst_n``  1,571
 top          east       ``res_valid``, ``res_data``                  4,936
-top          north      ``scan_mode``, ``scan_en``, ``scan_in``      42
-top          south      ``scan_out``                                 40
+top          north      ``scan_mode``, ``scan_en``,                  42
+                        ``scan_in[7:0]``, ``scan_in`` and
+                        ``scan_out`` of slices 0, 1, 4 and 5
+top          south      ``scan_out[7:0]``, ``scan_in`` and           40
+                        ``scan_out`` of slices 2, 3, 6 and 7
 slice        west       all inputs                                   208
 slice        east       all outputs, lower 70 um                     621
 ============ ========== ============================================ ==================
 
-At the top, the ingress pins are grouped in the middle 60% of the west edge (396 um), about
-252 nm apart, with the clocks at mid height. The farthest pin is then 198 um from the queues in the
-strip centre, within the required 200 um. The result pins take about 130 nm each along the east
-edge. In the slice, the inputs are on the west edge (the clock pin at mid height) and the outputs
+At the top, the ingress pins are on M4 at a 96 nm pitch, in a span of about 156 um around mid-height
+of the west edge, with the clocks at mid height. The farthest pin is then about 78 um from the queues
+in the strip centre, within the required 200 um. The result pins are on M4 at a 96 nm pitch along the
+east edge, about 59 um beside each slice's row. The scan pins are on M3 at a 384 nm pitch above the
+strip or channel in which their chain starts or ends: the top's chains start at the north edge and end
+at the south edge, and each slice takes its scan pins on the edge of its half. In the slice, the inputs are on the west edge (the clock pin at mid height) and the outputs
 on the macro-free lower part of the east edge, on M2 or M4. The 621 outputs in about 70 um are
 about 226 nm apart on each of the two layers, six M2 or four M4 tracks.
 
