@@ -7,6 +7,7 @@ TOP_CI_STAGE := route
 TOP_CI_TARGET := route-$(TOP)
 TOP_CI_LOG := $(TOP_BUILD)/logs/route.log
 TOP_CI_DRC := $(TOP_BUILD)/reports/route_drc.rpt
+TOP_CI_DEF := $(TOP_BUILD)/9_route.def
 TOP_PLACED_DEF := $(TOP_BUILD)/6_placed.def
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks ci-equiv
@@ -19,7 +20,7 @@ ci-function:
 	signoff run signoff/$(SLICE).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(SLICE)-function
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)-function
 
-ci-flow: route-$(SLICE) final-$(SLICE) views-$(SLICE) $(TOP_CI_TARGET) $(TOP_PLACED_DEF)
+ci-flow: route-$(SLICE) final-$(SLICE) views-$(SLICE) $(TOP_CI_TARGET) $(TOP_CI_DEF) $(TOP_PLACED_DEF)
 
 ci-early: ci-flow
 	signoff run signoff/$(SLICE).toml --early $(SLICE_BUILD)/place.def --out $(CI_OUT)/$(SLICE)-early
@@ -27,16 +28,16 @@ ci-early: ci-flow
 
 ci-checks: ci-flow
 	$(GATE) database -- python3 scripts/check_database.py $(SLICE) $(SLICE_BUILD)/route.def $(SLICE_FUNC_SDC) --routed --built
-	$(GATE) database -- python3 scripts/check_database.py $(TOP) $(TOP_PLACED_DEF) $(TOP_FUNC_SDC) --lef $(SLICE_ABSTRACT) --lib $(TOP_SLICE_LIB)
+	$(GATE) database -- python3 scripts/check_database.py $(TOP) $(TOP_CI_DEF) $(TOP_FUNC_SDC) --routed --built --lef $(SLICE_ABSTRACT) --lib $(TOP_SLICE_LIB)
 	$(GATE) stage -- python3 scripts/check_stage.py $(SLICE) route $(SLICE_BUILD)/logs/route.log $(SLICE_BUILD)/reports/route_drc.rpt
 	$(GATE) stage -- python3 scripts/check_stage.py $(TOP) $(TOP_CI_STAGE) $(TOP_CI_LOG) $(TOP_CI_DRC)
-	$(GATE) floorplan -- python3 scripts/check_floorplan.py $(SLICE) $(SLICE_BUILD)/place.def flow/slice.mk
+	$(GATE) floorplan.$(SLICE) -- python3 scripts/check_floorplan.py $(SLICE) $(SLICE_BUILD)/place.def flow/slice.mk
 	$(GATE) bands -- python3 scripts/check_edge_bands.py $(SLICE_ABSTRACT) $(SLICE_FINAL).def
-	$(GATE) floorplan -- python3 scripts/check_floorplan.py --lef $(SLICE_ABSTRACT) $(TOP) $(TOP_PLACED_DEF) flow/top.mk flow/top/global.tcl flow/top/detail.tcl
-	$(GATE) vt -- python3 scripts/check_vt.py $(SLICE_BUILD)/route.def
-	$(GATE) vt -- python3 scripts/check_vt.py $(TOP_PLACED_DEF)
-	$(GATE) gating -- python3 scripts/check_gating.py $(SLICE_NETLIST)
-	$(GATE) gating -- python3 scripts/check_gating.py $(TOP_NETLIST)
+	$(GATE) floorplan.$(TOP) -- python3 scripts/check_floorplan.py --lef $(SLICE_ABSTRACT) $(TOP) $(TOP_PLACED_DEF) flow/top.mk flow/top/global.tcl flow/top/detail.tcl
+	$(GATE) vt.$(SLICE) -- python3 scripts/check_vt.py $(SLICE_BUILD)/route.def
+	$(GATE) vt.$(TOP) -- python3 scripts/check_vt.py $(TOP_PLACED_DEF)
+	$(GATE) gating.$(SLICE) -- python3 scripts/check_gating.py $(SLICE_NETLIST)
+	$(GATE) gating.$(TOP) -- python3 scripts/check_gating.py $(TOP_NETLIST)
 	$(GATE) deselect -- python3 scripts/check_scan_deselect.py $(TOP_PLACED_DEF) $(TOP_FUNC_SDC) --lef $(SLICE_ABSTRACT) --lib $(TOP_SLICE_LIB)
 	bash tests/run_cases.sh
 

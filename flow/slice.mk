@@ -139,7 +139,7 @@ eco-$(SLICE): $(SLICE_BUILD)/eco.odb
 
 # final layout: fill, checks, netlist
 SLICE_FINAL := $(SLICE_BUILD)/final/$(SLICE)
-SLICE_FINAL_INPUTS = $(SLICE_BUILD)/eco.odb $(SLICE_PNR_COMMON) flow/slice/final.tcl
+SLICE_FINAL_INPUTS = $(SLICE_BUILD)/eco.odb $(SLICE_PNR_COMMON) flow/slice/final.tcl flow/checks.tcl
 
 $(SLICE_BUILD)/final.stamp: FORCE $(SLICE_FINAL_INPUTS)
 	$(call stamp,$@,$(SLICE_FINAL_INPUTS),$(SLICE_PNR_SETTINGS))

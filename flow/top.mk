@@ -32,7 +32,7 @@ $(TOP_NETLIST): $(TOP_BUILD)/synth.stamp
 # layout stages, one script and one database each
 TOP_PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(TOP_THREADS) OUT_DIR=$(TOP_BUILD) \
   SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB="$(TOP_SLICE_LIB)" TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_FUNC_SDC)
-TOP_PNR_COMMON = flow/top/libs.tcl flow/top/fences.tcl $(TOP_FUNC_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
+TOP_PNR_COMMON = flow/top/libs.tcl flow/checks.tcl flow/top/fences.tcl $(TOP_FUNC_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 
 # settings of single stages
 TOP_BUMP_PITCH := 50
@@ -107,6 +107,7 @@ $(TOP_BUILD)/6_placed.odb: $(TOP_BUILD)/detail.stamp
 	@grep -h '^worst slack\|^tns' $(TOP_BUILD)/logs/detail.log
 
 $(TOP_BUILD)/6_placed.def: $(TOP_BUILD)/6_placed.odb
+$(TOP_BUILD)/9_route.def: $(TOP_BUILD)/9_route.odb
 
 # global route, for congestion and wire timing
 $(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/groute.stamp

@@ -50,6 +50,29 @@ expect_failure "chain.1 chain.2" scripts/check_scan_sim.py --work build/cases/sc
 expect_failure "nhr_slice.sdc_unmatched nhr_slice.unconstrained_endpoints" \
   scripts/check_database.py nhr_slice build/nhr_slice/place.def $cases/slice_bad_constraints.sdc
 
+# the top's route stage through the pending gate, as CI runs it: router violations, and a missing log, are not
+# pending items and fail; a pending row whose key is a pattern lists nothing
+gate="python3 scripts/pending_gate.py"
+expect_failure "koeiachain_nhr.route.router_violations" \
+  $gate stage -- python3 scripts/check_stage.py koeiachain_nhr route $cases/top_route_bad.log $cases/top_route_bad_drc.rpt
+expect_failure "koeiachain_nhr.route.read" \
+  $gate stage -- python3 scripts/check_stage.py koeiachain_nhr route $cases/absent.log $cases/top_route_bad_drc.rpt
+expect_failure "koeiachain_nhr.route.router_violations" \
+  $gate stage --pending $cases/pending_wildcard -- python3 scripts/check_stage.py koeiachain_nhr route $cases/top_route_bad.log $cases/top_route_bad_drc.rpt
+# a check that names a pending item and then stops on an uncaught error fails the gate
+expect_failure "ir.top.VDD" $gate ir_map -- python3 $cases/check_crash.py
+
+# the routed top that CI reaches, with the wiring of one net taken out, through the gate
+mkdir -p build/cases
+python3 tests/unroute_net.py build/koeiachain_nhr/9_route.def build/cases/top_unrouted.def
+expect_failure "koeiachain_nhr.unrouted_nets" \
+  $gate database -- python3 scripts/check_database.py koeiachain_nhr build/cases/top_unrouted.def \
+  constraints/koeiachain_nhr.func.sdc --routed --built \
+  --lef build/nhr_slice/views/nhr_slice.lef --lib build/nhr_slice/views/nhr_slice_SS.lib
+
+# the layout stages' own checks stop a stage on wiring faults, router violations and a missing report
+expect_failure "wiring_faults no_count router_violations router_report_missing" bash tests/stage_checks_case.sh
+
 # the functional mode's false setup paths from the scan inputs, proven on the placed top that the flow leaves:
 # constraints that hold scan_en at 1 leave every SI pin selected
 expect_failure "deselect" scripts/check_scan_deselect.py build/koeiachain_nhr/6_placed.def $cases/top_scan_enabled.sdc \

@@ -1,4 +1,5 @@
 source flow/slice/open.tcl
+source flow/checks.tcl
 set block [ord::get_db_block]
 set final $::env(BUILD_DIR)/final
 file mkdir $final
@@ -10,8 +11,9 @@ global_connect
 check_placement
 
 # checks
-check_antennas -report_file $::env(BUILD_DIR)/reports/final_antennas.rpt
+require_none [check_antennas -report_file $::env(BUILD_DIR)/reports/final_antennas.rpt] "antenna violations"
 detailed_route -check_only -output_drc $::env(BUILD_DIR)/reports/final_drc.rpt
+require_none [router_violation_count $::env(BUILD_DIR)/reports/final_drc.rpt] "router violations"
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -124,6 +124,8 @@ foreach cluster $far_clusters {
   incr far_count
   puts "gate $name for [llength $loads] registers"
 }
+# the copies' supply pins join VDD and VSS by the grid stage's connection rules, as every other cell's did
+global_connect
 
 # clock gates to the middle of their registers
 # each original gate stays where placement put it for its whole enable group, while the copies take all but the

@@ -30,7 +30,7 @@ if {$::env(ECO_HOLD_ROUNDS) > 0} {
   routed_timing_repair $extraction $::env(ECO_HOLD_SETUP_FLOOR) 5 $::env(ECO_HOLD_ROUNDS) \
     "-droute_end_iter $::env(ROUTE_ITERATIONS)"
 }
-wiring_check
+require_none [wiring_check] "wiring faults after the ECO"
 
 set reports $::env(OUT_DIR)/reports
 extract_parasitics -for_timing {*}$extraction

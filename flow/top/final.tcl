@@ -17,9 +17,10 @@ global_connect
 check_placement
 
 # checks on the routed top: antennas, the router's own rule check, wiring
-check_antennas -report_file $reports/final_antennas.rpt
+require_none [check_antennas -report_file $reports/final_antennas.rpt] "antenna violations"
 detailed_route -check_only -output_drc $reports/final_drc.rpt
-wiring_check
+require_none [router_violation_count $reports/final_drc.rpt] "router violations"
+require_none [wiring_check] "wiring faults"
 
 # the final wires as sign-off extracts them (OpenROAD's extractor on the DEF), which the SPEF below hands on to
 # flat timing and the power runs; the layout tool's own extraction read the register trunks with about 5% less

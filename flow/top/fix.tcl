@@ -166,7 +166,7 @@ if {[llength $moves] > 0} {
     }
     puts "clock leaves: [llength $leaves] of [$root getName] to [$tap getName], $cells delay cells in front"
   }
-  edits_route "-droute_end_iter $::env(ROUTE_ITERATIONS)" $extraction
+  require_none [edits_route "-droute_end_iter $::env(ROUTE_ITERATIONS)" $extraction] "router violations after the clock leaves"
   global_route -end_incremental
   signoff_parasitics fix_leaves
   read_sdc $::env(TOP_SDC)
@@ -191,7 +191,8 @@ if {[llength $moves] > 0} {
     }
   }
   if {$again > 0} {
-    edits_route "-droute_end_iter $::env(ROUTE_ITERATIONS)" $extraction
+    require_none [edits_route "-droute_end_iter $::env(ROUTE_ITERATIONS)" $extraction] \
+      "router violations after the clock leaves' other loads"
   }
   global_route -end_incremental
 }
@@ -736,7 +737,7 @@ foreach trim $trims {
 close $file
 lassign $figures setup hold
 puts "fix stage: $count_hold delay cells, $count_slew repeaters, [llength $trims] threshold and register trims"
-wiring_check
+require_none [wiring_check] "wiring faults after the fix stage"
 
 set reports $::env(OUT_DIR)/reports
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/fix_electrical.rpt

@@ -2,6 +2,7 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 # the layout tool's own commands, reached through procedures (wiring_check, routed_timing_repair)
 source $::env(PNR_HOOKS)
+source [file join [file dirname [info script]] .. checks.tcl]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

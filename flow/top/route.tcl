@@ -18,7 +18,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS)
-wiring_check
+require_none [wiring_check] "wiring faults after routing"
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_sdc $::env(TOP_SDC)

@@ -319,10 +319,10 @@ foreach pin $additions {
   delay [odb_iterm $pin] 1
 }
 if {[llength $removals] + [llength $additions] > 0} {
-  edits_route "-droute_end_iter $::env(ROUTE_ITERATIONS)" $extraction
+  require_none [edits_route "-droute_end_iter $::env(ROUTE_ITERATIONS)" $extraction] "router violations after the skew edits"
 }
 global_route -end_incremental
-wiring_check
+require_none [wiring_check] "wiring faults after the skew edits"
 
 nominal_timing skew_after
 set slow_values [lmap name $registers {slow_arrival $name}]
