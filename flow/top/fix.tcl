@@ -7,6 +7,7 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 source $::env(PNR_HOOKS)
 source $::env(PNR_TIMING_HOOKS)
+source [file join [file dirname [info script]] .. checks.tcl]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
