@@ -43,3 +43,11 @@ proc trial_close {keep} {
     end_trial -undo
   }
 }
+
+# the router's finishing pass on a routed design: mends the markers it can and opens rings of wire; prints and
+# returns the count of markers that it leaves
+proc wiring_mend {} {
+  set left [finish_route]
+  puts "wiring mend: $left markers left"
+  return $left
+}
