@@ -144,7 +144,7 @@ $(TOP_BUILD)/9_skew.odb: $(TOP_BUILD)/skew.stamp
 # last repairs aimed at named pins: delay cells before hold misses, repeaters on wires over the slew limit
 $(TOP_BUILD)/10_fix.odb: $(TOP_BUILD)/fix.stamp
 	$(call top_run,fix,$(TOP_FIX_SETTINGS))
-	@grep -h '^before\|^after\|^round\|^hold round\|^slew\|^trim\|^register trim\|^fix stage' $(TOP_BUILD)/logs/fix.log
+	@grep -h '^before\|^after\|^round\|^hold round\|^slew\|^trim\|^register trim\|^fix stage\|^wiring' $(TOP_BUILD)/logs/fix.log
 
 # final layout: fill, checks, netlist
 TOP_FINAL := $(TOP_BUILD)/final/$(TOP)

@@ -738,6 +738,10 @@ foreach trim $trims {
 close $file
 lassign $figures setup hold
 puts "fix stage: $count_hold delay cells, $count_slew repeaters, [llength $trims] threshold and register trims"
+# rings of wire that the rounds' routes of changed nets close (run top-34: two, on scan_enable nets in the west
+# strip) are opened by the router's finishing pass; the wiring check then stops the stage on any fault left, and
+# the final stage's rule check on any router violation
+wiring_mend
 require_none [wiring_check] "wiring faults after the fix stage"
 
 set reports $::env(OUT_DIR)/reports
