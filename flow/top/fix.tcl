@@ -738,10 +738,20 @@ foreach trim $trims {
 close $file
 lassign $figures setup hold
 puts "fix stage: $count_hold delay cells, $count_slew repeaters, [llength $trims] threshold and register trims"
-# rings of wire that the rounds' routes of changed nets close (run top-34: two, on scan_enable nets in the west
-# strip) are opened by the router's finishing pass; the wiring check then stops the stage on any fault left, and
-# the final stage's rule check on any router violation
+# rings of wire that the rounds' routes of changed nets close (run top-34: two, on nets of the scan_en tree in the
+# west strip) are opened by the router's finishing pass. The pass leaves alone the nets kept from repair, which
+# the tree's nets are (scan_tree.tcl), so they are released for it and kept again after it
+set kept {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend kept $net
+    $net setDoNotTouch 0
+  }
+}
 wiring_mend
+foreach net $kept {
+  $net setDoNotTouch 1
+}
 require_none [wiring_check] "wiring faults after the fix stage"
 
 set reports $::env(OUT_DIR)/reports
