@@ -62,8 +62,8 @@ FF          465 ps                            26 ps
 =========== ================================= =====================================
 
 The figures are the mean clock arrival at the port registers and their largest distance from it, as
-the whole sign-off run top-signoff-12 measured them on the routed top (commit e6f8c31; 27.3, 24.4 and
-26.3 ps). Every one of the 6,846 port registers lies within the limit of 33 ps of the mean at every corner.
+the whole sign-off runs top-signoff-12 and top-signoff-14 measured them on the routed top (commit e6f8c31 and
+run top-34, the same placement and clock wires; 27.3, 24.4 and 26.3 ps). Every one of the 6,846 port registers lies within the limit of 33 ps of the mean at every corner.
 
 Hand-off views
 ==============
@@ -182,16 +182,19 @@ Status and open items
 =====================
 
 The slice (``nhr_slice``) is signed off: its whole sign-off run gives SIGNOFF PASS on the layout of run
-slice-23 at commit 2329c7f (run slice-signoff-09). The top (``koeiachain_nhr``) is not
-signed off; its last whole run is top-signoff-13 (commit 2329c7f, the top's layout of commit e6f8c31), SIGNOFF OPEN: it meets setup and
-hold at SS, TT and FF in both modes (setup +0.65 ps, hold +0.013 ps at the least), and its release run fails on
-the die-area goal alone. Each open item stands in
+slice-23 (runs slice-signoff-09 at commit 2329c7f and slice-signoff-10 at commit 0b7e226). The top
+(``koeiachain_nhr``) is not signed off; its last whole run is top-signoff-14 (commit 0b7e226, the layout of run
+top-34: the placement of commit e6f8c31, with the two rings of wire on scan_en nets that layout carried opened),
+SIGNOFF OPEN: it meets setup and hold at SS, TT and FF in both modes (setup +0.65 ps, hold +0.013 ps at the
+least), and a release run fails on the die-area goal alone (run top-release-01). Each open item stands in
 ``signoff/pending`` with its figure and cause:
 
 * the die area of 243,982 um2 against the goal of 208,700 um2, with the slice at 28.7% utilization
   against 66%;
 * the project's own IR analysis with point feeds at the bumps (above): top 2.70% and 2.80% against its
-  share of 2.25%, both levels 3.43% and 3.48% against 3%, at 1.25 times full load.
+  share of 2.25%, both levels 3.43% and 3.48% against 3%, at 1.25 times full load;
+* inside the layout flow, the top's setup and hold after routing in the flow's own view, -43.9 and -26.1 ps
+  (run top-34), which the ECO, skew and fix stages after it close.
 
 The slice's DEF carries a hard halo of 0.5 um on every side of each SRAM macro (run slice-23), which no
 cell enters; an ECO inside the slice that legalizes with the DEF keeps to it.

@@ -1,0 +1,29 @@
+Fourteenth whole sign-off run of the top
+========================================
+
+``signoff run signoff/koeiachain_nhr.toml --out build/signoff/koeiachain_nhr`` within ``make signoff`` at commit
+0b7e226, on the layout of run top-34: placement and pins those of commit e6f8c31 byte for byte, every net's
+wiring the same but for the two nets of the scan_en tree whose rings of wire the fix stage now opens, and the
+clock-gate copies' supply pins connected from the clock-tree stage on (the final stage had connected them
+before too). About 25 minutes, beside a CI run. Verdict: **SIGNOFF OPEN**, 29 checks passed, ``goals`` open
+(the die area, under its pending row); ``frozen``, ``antenna``, ``rebuilt`` and ``faults`` had nothing to judge.
+
+The figures are those of runs top-signoff-12 and top-signoff-13: setup +0.65 ps at SS (``setup_slack_ns``
+0.000652), hold +0.23 / +0.30 / +0.013 ps at SS, TT and FF, port-register skew 27.3 ps at SS, IR drop 1.49%,
+735.6 mW at TT, 0 router violations, drc and lvs pass. ``scripts/record_figures.py`` found no figure of
+``runs/signoff.csv`` to change (0 of 17).
+
+Excerpt of the report::
+
+  PASS  slack        36 of 36 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  drc          3 of 3 items passed
+  OPEN  goals        2 of 3 items passed
+          fail die_area_um2: 2.4398e+05 (at most 2.087e+05) [open: 243,982 um2 (349.3 x 698.5 um) ...]
+  PASS  record       19 of 19 items passed
+  SIGNOFF OPEN koeiachain_nhr (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+
+Not run on this layout: the release run (``--release``), which fails on the die-area goal alone on a layout with
+the same figures (run top-release-01).
