@@ -124,10 +124,10 @@ Supplies and power
 VDD and VSS bumps alternate on a 50 um pitch over the whole outline on M9. M8 and M9 carry power
 only. The static drop limit is 3% per rail at 1.25 times full-load power, shared between the top
 and the slices. At full load the top drops 1.49% (VDD) and 1.49% (VSS) and a slice 0.47% and 0.44%
-(runs top-signoff-13 and slice-signoff-09); at 1.25 times full load the two levels sum to 2.44% and 2.42%,
+(runs top-signoff-14 and slice-signoff-10); at 1.25 times full load the two levels sum to 2.44% and 2.42%,
 scaled from sign-off's node voltages. The project's own analysis of the same layouts reads 2.71% and 2.92%
 with each bump fed along its pad, and 3.43% and 3.48%, over the limit, with each bump fed at a single point
-on each strap under it (run clean-rebuild-02); the supply network of the chip should feed the pads over
+on each strap under it (runs clean-rebuild-02 and top-signoff-14); the supply network of the chip should feed the pads over
 their whole area, as sign-off assumes.
 
 =============== ============================= =================================================
@@ -138,13 +138,14 @@ full load       274.0 mW                      about 681 mW
 idle            9.4 mW (3.4% of full load)    about 30 mW
 =============== ============================= =================================================
 
-These figures come from ``scripts/power_workloads.py --jobs 3`` at TT on the final layouts of commit
-e6f8c31 (run top-signoff-12; the top's parasitics from OpenROAD's extraction) and of run slice-21, both levels
+These figures come from ``scripts/power_workloads.py --jobs 3`` at TT on the final layouts of run top-34
+(run top-signoff-14, as on the layout of commit e6f8c31 in run top-signoff-12; the top's parasitics from
+OpenROAD's extraction) and of run slice-23, both levels
 with their extracted parasitics, each over a window of four
 128-cycle frames that ends the bench's full-load window, the last traffic of the 25% load run and the end
 of the idle run. The top's own cells take 61.0 mW at full load and 6.5 mW idle. The SRAMs have
 typical-only views, so every figure that includes them is an estimate. The sign-off command's own power
-check reads 735.6 mW in all at TT over the full-load window (run top-signoff-12). At 25% load no macro is
+check reads 735.6 mW in all at TT over the full-load window (runs top-signoff-12 and top-signoff-14). At 25% load no macro is
 enabled in a cycle that neither reads nor writes it (``make ce-check``).
 
 Port-0 write pacing
@@ -175,7 +176,7 @@ Scan
 
 The block has 40 scan chains, shifted by ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1: 8 in
 the top of 1,201 to 1,234 flops and 4 in each slice of 1,211 or 1,212 flops. A flush of every chain
-takes 1,362 shift cycles (``scripts/check_scan_sim.py`` on the final netlists of commit e6f8c31). The chain numbering
+takes 1,362 shift cycles (``scripts/check_scan_sim.py`` on the final netlists of run top-34, run top-signoff-14). The chain numbering
 is given in the *Koeiachain-NHR interface*, section Top-level ports.
 
 Status and open items

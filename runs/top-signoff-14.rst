@@ -25,5 +25,32 @@ Excerpt of the report::
   PASS  record       19 of 19 items passed
   SIGNOFF OPEN koeiachain_nhr (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
 
+The rest of ``make signoff`` at commit 0b7e226, on the layouts of runs top-34 and slice-23, which started from the
+top's fix stage at 11:12 UTC (the stages before it, and the slice, built from 09:18 in the same folder) and ended
+at 12:57 UTC, exit 0:
+
+==================================================  ========================================================
+step                                                result
+==================================================  ========================================================
+``power_workloads.py --top-spef``                   PASS, 96 items: 274.0 mW of standard cells at full load,
+                                                    83.4 mW at 25% load (30.4%), 9.35 mW idle (3.4%); 681.0
+                                                    mW with the SRAM estimates
+IR, own analysis, point feeds, through the gate     OPEN: top 2.698% (VDD) and 2.798% (VSS) against 2.25%,
+                                                    sums 3.425% and 3.478% against 3%, each listed under its
+                                                    exact key; the slice 0.726% and 0.681% passes
+IR, feeds along each pad (``--feed-step 1``)        PASS, 10 items: top 1.984% and 2.242%, sums 2.710% and
+                                                    2.923%
+IR maps from the sign-off runs' node voltages       sums 2.439% (VDD) and 2.418% (VSS) at 1.25 times full
+                                                    load; the maps in ``doc/images`` unchanged byte for byte
+``four_state_sim.py``                               PASS, 30 items; 280 of 280 lookups returned on the top's
+                                                    layout netlists, 32 of 32 on the slice's
+``flat_timing.py --top-spef``                       PASS, 20 items: setup +0.65 ps and hold +0.23 ps at SS,
+                                                    hold +0.39 ps at TT and +0.01 ps at FF
+``check_scan_deselect.py``, ``check_scan_sim.py``   PASS; 4 chains of the slice (1,340 shift cycles) and 40
+                                                    of the top (1,362) flushed, no wrong bit
+==================================================  ========================================================
+
+These are the figures of runs top-signoff-12 and clean-rebuild-02 on the layout of commit e6f8c31.
+
 Not run on this layout: the release run (``--release``), which fails on the die-area goal alone on a layout with
 the same figures (run top-release-01).

@@ -53,14 +53,14 @@ keeps that placement and every other net's wiring, and sign-off gives the same f
 | SLVT share | at most 25% of cells | slice 8.3%, top 0.8% | scripts/check_vt.py on the routed slice and placed top (4ef6667) |
 | flops behind clock gates | at least 95% | slice 99.94%, top 98.16% | scripts/check_gating.py on the synthesized netlists (4ef6667) |
 | SRAM enabled only in a cycle that reads or writes it | always | 0 violations and 0 missed enables in every cycle of 5 bench runs; at 25% load 26,242 enabled macro-cycles in 1,792 traffic cycles of 8 slices | `make ce-check` (tests/ce_monitor_tb.sv) |
-| idle standard-cell power | at most 15% of full load | 3.4% (9.4 mW of 274.0 mW; 681.0 mW at full load with the SRAMs by the specification's figures) | scripts/power_workloads.py --jobs 3 at TT on the final layouts of commit e6f8c31 (top, OpenROAD extraction) and of run slice-21, both levels extracted (runs/top-signoff-12) |
+| idle standard-cell power | at most 15% of full load | 3.4% (9.4 mW of 274.0 mW; 681.0 mW at full load with the SRAMs by the specification's figures) | scripts/power_workloads.py --jobs 3 at TT on the final layouts of run top-34 (top, OpenROAD extraction) and of run slice-23, both levels extracted, in `make signoff` at commit 0b7e226 (runs/top-signoff-14; the same figures on the layout of commit e6f8c31 in runs/top-signoff-12) |
 | 25% load standard-cell power | at most 40% of full load | 30.4% (83.4 mW) | as above |
 | static IR drop at full load (sign-off's split) | top 1.8%, slice 0.6% | top 1.49% (VDD), 1.49% (VSS); slice 0.47% (VDD), 0.44% (VSS) | runs/top-signoff-14, runs/slice-signoff-10 |
-| static IR drop at 1.25 x full load, both levels summed | at most 3% per rail | VDD 2.44% (top 1.86% + slice 0.58%), VSS 2.42% (1.88% + 0.54%), scaled from sign-off's node voltages. The project's own analysis reads 2.71% and 2.92% with each bump fed along its pad, and **3.43% and 3.48%, over the limit**, with each bump fed at one point a strap (listed in `signoff/pending`) | scripts/ir_map.py --signoff-top/--signoff-slice on runs top-signoff-12 and slice-signoff-08 and again in clean-rebuild-02 (maps in doc/images/ir_*.png); scripts/ir_map.py with and without --feed-step 1 on the top's extracted parasitics (runs/clean-rebuild-02) |
-| no control output unknown after reset (four-state) | none | none, on the final layout netlists of both levels (top: 280 of 280 lookups returned; slice: 32 of 32) | scripts/four_state_sim.py on the layouts of commit e6f8c31 (runs/top-signoff-12) |
-| scan shift of every chain | all chains flush | top: 40 chains through the slices' netlists, 1,362 shift cycles, 0 wrong bits; slice: 4 chains, 1,340 cycles, 0 wrong | scripts/check_scan_sim.py on the final layout netlists of commit e6f8c31 (top, runs/top-signoff-12) and 7b66b20 (slice, unchanged) |
+| static IR drop at 1.25 x full load, both levels summed | at most 3% per rail | VDD 2.44% (top 1.86% + slice 0.58%), VSS 2.42% (1.88% + 0.54%), scaled from sign-off's node voltages. The project's own analysis reads 2.71% and 2.92% with each bump fed along its pad, and **3.43% and 3.48%, over the limit**, with each bump fed at one point a strap (listed in `signoff/pending`) | scripts/ir_map.py --signoff-top/--signoff-slice on runs top-signoff-14 and slice-signoff-10 (maps in doc/images/ir_*.png); scripts/ir_map.py with and without --feed-step 1 on the top's extracted parasitics; all in `make signoff` at commit 0b7e226 (runs/top-signoff-14), the figures of runs/clean-rebuild-02 |
+| no control output unknown after reset (four-state) | none | none, on the final layout netlists of both levels (top: 280 of 280 lookups returned; slice: 32 of 32) | scripts/four_state_sim.py on the layouts of runs top-34 and slice-23 (runs/top-signoff-14) |
+| scan shift of every chain | all chains flush | top: 40 chains through the slices' netlists, 1,362 shift cycles, 0 wrong bits; slice: 4 chains, 1,340 cycles, 0 wrong | scripts/check_scan_sim.py on the final layout netlists of runs top-34 and slice-23 (runs/top-signoff-14) |
 | reset rules (minimum length, first cycle, write slots, random start) | every item | all runs pass | sign-off bench test=reset and test=start, scripts/four_state_sim.py --rtl |
-| flat timing across the hierarchy | no negative slack | none: setup +0.65 ps and hold +0.23 ps at SS, hold +0.39 ps at TT (sign-off, with the slices' views, +0.30 ps) and +0.013 ps at FF, in both modes | scripts/flat_timing.py: the whole chip in OpenSTA with every slice's netlist and parasitics, SS, TT and FF, each corner and mode in a session of its own with the reference register that OpenROAD chooses from the top's DEF, the final top's OpenROAD extraction (e6f8c31, runs/top-signoff-12) |
+| flat timing across the hierarchy | no negative slack | none: setup +0.65 ps and hold +0.23 ps at SS, hold +0.39 ps at TT (sign-off, with the slices' views, +0.30 ps) and +0.013 ps at FF, in both modes | scripts/flat_timing.py: the whole chip in OpenSTA with every slice's netlist and parasitics, SS, TT and FF, each corner and mode in a session of its own with the reference register that OpenROAD chooses from the top's DEF, the final top's OpenROAD extraction (run top-34's layout, runs/top-signoff-14; the same figures on e6f8c31 in runs/top-signoff-12) |
 
 ## What is closed and what is open
 
