@@ -154,9 +154,10 @@ cases in `tests/run_cases.sh`), and the equivalence of the last netlist of each 
 fails it unless `signoff/pending` lists it under its exact key (level, stage and item; a key is never a
 pattern). The layout stages stop on their own checks: a wiring fault after any routing step of the top, a
 router violation after the top's routed edits, and an antenna or router violation in either level's final
-stage. From a clean clone, CI passed at commit a7bb147 in 20.3
-minutes (1,221 s) on this machine, at 9383559 in 21.2 minutes beside a power run, and at fc319aa in 17.4
-minutes beside a `make signoff` run; earlier at 0e44c0b, 360ca6a and deea592 in 18.6, 18.5 and 19.5 minutes. Earlier, it took 23 to 25 minutes (commits ddef576, 705440d, e0bfdb8, 225e95f, c6ed265, 4656c6f and
+stage. From a clean clone, CI passed at commit c9e209d in 20.1
+minutes (1,204 s) on this machine, alone, at 4138da2 in 31.1 minutes beside a sign-off run and at ce8300a in
+21.0 minutes beside a layout run; before the checks of run top-34, at a7bb147 in 20.3 minutes, at 9383559 in
+21.2 minutes beside a power run, and at fc319aa in 17.4 minutes beside a `make signoff` run; earlier at 0e44c0b, 360ca6a and deea592 in 18.6, 18.5 and 19.5 minutes. Earlier, it took 23 to 25 minutes (commits ddef576, 705440d, e0bfdb8, 225e95f, c6ed265, 4656c6f and
 5234bf3).
 
 Other targets: `make final-nhr_slice views-nhr_slice` builds the slice to GDS, through its routed repair (`make eco-nhr_slice`), with its hand-off views
