@@ -187,7 +187,7 @@ slice-23 (runs slice-signoff-09 at commit 2329c7f and slice-signoff-10 at commit
 (``koeiachain_nhr``) is not signed off; its last whole run is top-signoff-14 (commit 0b7e226, the layout of run
 top-34: the placement of commit e6f8c31, with the two rings of wire on scan_en nets that layout carried opened),
 SIGNOFF OPEN: it meets setup and hold at SS, TT and FF in both modes (setup +0.65 ps, hold +0.013 ps at the
-least), and a release run fails on the die-area goal alone (run top-release-01). Each open item stands in
+least), and its release run fails on the die-area goal alone (run top-release-02). Each open item stands in
 ``signoff/pending`` with its figure and cause:
 
 * the die area of 243,982 um2 against the goal of 208,700 um2, with the slice at 28.7% utilization

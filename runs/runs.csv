@@ -109,3 +109,4 @@ clean-rebuild-02,2026-12-26,both,make signoff from a clean clone (completed in 1
 top-34-stage-checks,2026-12-26,koeiachain_nhr,final (stages stop on their checks; clock-gate copies' supply pins connected in the tree stage; the fix stage opens two rings of wire on scan_en nets; placement and other wires those of e6f8c31),0.65,,0.013,,0,8339,0b7e226
 slice-signoff-10,2026-12-26,nhr_slice,sign-off (whole run in make signoff on a rebuilt slice; SIGNOFF PASS),2.9,,3.3,,0,3186,0b7e226
 top-signoff-14,2026-12-26,koeiachain_nhr,sign-off (whole run in make signoff; SIGNOFF OPEN: goals only),0.65,,0.013,,0,8339,0b7e226
+top-release-02,2026-12-26,koeiachain_nhr,sign-off release run (SIGNOFF FAIL: the die-area goal alone),0.65,,0.013,,0,8339,0b7e226

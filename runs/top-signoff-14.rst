@@ -52,5 +52,6 @@ IR maps from the sign-off runs' node voltages       sums 2.439% (VDD) and 2.418%
 
 These are the figures of runs top-signoff-12 and clean-rebuild-02 on the layout of commit e6f8c31.
 
-Not run on this layout: the release run (``--release``), which fails on the die-area goal alone on a layout with
-the same figures (run top-release-01).
+The release run on the same layout and commit, ``signoff run signoff/koeiachain_nhr.toml --release --out
+build/signoff/koeiachain_nhr-release`` (run top-release-02, about 26 minutes, alone), gives **SIGNOFF FAIL**: 29
+checks passed, ``goals`` failed on the die area alone (243,982 against 208,700 um2), as in run top-release-01.

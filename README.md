@@ -23,8 +23,7 @@ at SS, TT and FF (setup +0.65 ps, hold +0.013 ps at the least), LVS, DRC, equiva
 (1.49% and 1.49%), power, mutants, the check of the signed-off partition, the slew limit and the port-register
 skew at every corner (27.3, 24.4 and 26.3 ps against 33.3 ps), and the record of its figures. The one open
 check is the die-area goal, which stands in `signoff/pending` with its figure and cause; the top's release run
-(`signoff run --release`, run top-release-01 on the layout of commit e6f8c31, whose figures run top-34's layout
-repeats) fails on that goal alone. Release 1.0 is not made: the top is not signed
+(`signoff run --release`, same layout, run top-release-02) fails on that goal alone. Release 1.0 is not made: the top is not signed
 off. The RTL is frozen at commit fcca7f3 (specification, RTL freeze). From a clean clone of commit 0247c57,
 `make signoff` rebuilt both layouts byte for byte (DEF, netlists, views; the GDS equal as layouts) and both
 sign-off runs gave the same figures; it then stopped at the project's own IR analysis, whose misses are now
