@@ -37,7 +37,7 @@ drc and lvs checks passed that layout: a ring is redundant metal on one net, no 
 
 The mend of the rings, in three tries:
 
-1. The router's finishing pass (``finish_route``, reached through the hook ``wiring_mend``) at the end of the
+1. The router's finishing pass (the hook ``wiring_mend`` in ``tools/pnr_hooks.tcl``) at the end of the
    fix stage: it opened nothing, and the stage stopped on its wiring check (2 faults).
 2. The same pass at the start of the final stage, on the database read afresh: it opened nothing, and the final
    stage stopped on its wiring check.
